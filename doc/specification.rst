@@ -1,0 +1,406 @@
+Sortie-PCL specification
+========================
+
+Sortie-PCL classifies one 128-bit flow key per ``core_clk`` cycle and returns the best-priority
+matching rule with its 64-bit action. It is the flow classifier of a 400G virtual-switch SmartNIC and
+runs at 1.06 G lookups/s (943 ps) at the SS corner (0.63 V, 100 C) of ASAP7.
+
+Four identical slices hold the rules. Each slice searches a shallow cutting tree and its CRC-indexed
+tuple subtables in parallel and reports its best hit. A spine in the middle of the block broadcasts
+keys to the slices, merges their four answers, reads the action table and drives the result.
+Software programs every table over AHB-Lite through an update engine in the spine. The ports,
+registers, commands and formats are given in the interface guide (``doc/interface.rst``), and this
+document does not repeat them.
+
+Architecture
+------------
+
+The block has two levels. The slice ``pcl_slice`` is hardened once and placed four times as
+``u_slice0`` (NW), ``u_slice1`` (SW), ``u_slice2`` (NE) and ``u_slice3`` (SE). The top level
+``sortie_pcl`` holds the slices and the spine logic.
+
+.. list-table:: Slice contents at three subtables
+   :header-rows: 1
+
+   * - Store
+     - Macro
+     - Count
+   * - tuple masked keys
+     - ``fakeram_256x128``
+     - 3
+   * - tuple rule words (valid, priority, rule ID)
+     - ``fakeram7_256x34``
+     - 3
+   * - tree nodes
+     - ``fakeram_256x64``
+     - 1
+   * - leaf buckets, two 192-bit range rules a row
+     - ``fakeram_256x128``
+     - 3
+   * - root cut, subtable masks
+     - registers
+     -
+
+.. list-table:: Spine contents
+   :header-rows: 1
+
+   * - Store
+     - Macro
+     - Count
+   * - actions, four 64-bit actions a row
+     - ``fakeram7_256x256``
+     - 4
+   * - hit bitmap, one bit a rule
+     - ``fakeregfile_64x64`` (1R1W with write mask)
+     - 1
+   * - occupancy map, subtable mask copies, default action
+     - registers
+     -
+
+The block holds 45 macros: ten in each slice and five in the spine. Both clock pins of the register
+file are on ``core_clk``, so 46 macro clock pins hang on the core tree.
+
+Lookup pipeline
+~~~~~~~~~~~~~~~
+
+A key accepted at edge 0 gives its result at edge 11. The pipeline never stalls and results have
+no backpressure. The requirement allows 14 cycles, and the three spare cycles are kept for wire
+stages that layout may call for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Place
+     - Registered at that edge
+   * - 0
+     - spine, intake
+     - key, tag and op of the slot
+   * - 1
+     - spine, broadcast
+     - one request register set per slice
+   * - 2
+     - slice s0
+     - slice request
+   * - 3
+     - slice s1
+     - CRC row of each subtable, node index from the root cut
+   * - 4
+     - slice s2
+     - tuple key, tuple word and node SRAMs clocked
+   * - 5
+     - slice s3
+     - hit flag, priority and rule ID of each subtable; node valid and VNI match; leaf index
+   * - 6
+     - slice s4
+     - leaf SRAMs clocked; best tuple hit
+   * - 7
+     - slice s5
+     - match flag, priority and rule ID of both range rules
+   * - 8
+     - slice s6
+     - slice response
+   * - 9
+     - spine, merge
+     - four-way winner
+   * - 10
+     - spine, action
+     - action SRAM read, hit-bitmap bit set
+   * - 11
+     - spine, result
+     - ``res_*`` registers
+
+An SRAM output holds only until the next read, so every field that a later edge needs is registered
+at the edge after the read. A tuple bank's read, its 128-bit compare and its hit flag fit between
+edges 4 and 5.
+
+Priority and ties
+~~~~~~~~~~~~~~~~~
+
+The higher priority wins. Equal priorities go to the lower rule ID, and then to the lower slice
+number. The same order picks the best hit inside a slice.
+
+Hash
+~~~~
+
+The tuple row index is taken from a CRC-16 over the masked key, following "A CRC-Based Classifier
+Micro-Engine for Efficient Flow Processing in SDN-Based Internet of Things", section 3. That paper
+names CRC-16 without a polynomial. This design uses polynomial 0x1021 with initial value 0xFFFF,
+most significant bit first, no reflection and no final XOR, and takes bits [7:0] as the row. The
+interface guide gives the check value.
+
+Updates
+-------
+
+Every write to core-domain state goes through an update slot. In a slot the intake holds
+``key_ready`` low for one cycle and sends a write token down the pipeline in place of a key. The
+token carries the op, the target slice, the table and the row, and writes its store when it reaches
+the stage where lookups read that store. So lookups and writes keep their order: a key accepted
+before the token sees the old entry and one accepted after it sees the new one. Every write of one
+table entry takes exactly one slot.
+
+Write data reaches the slices and the action table on ``upd_data``, a 384-bit bus driven from one
+register in the spine. The update engine loads that register only when no token is in flight, so
+the bus is static from one cycle before any write that uses it until one cycle after. The slice RTL
+asserts that window, and the constraints relax hold from ``upd_data`` to the SRAM write-data pins
+by one cycle on the strength of it. This saves the hold buffers that the SRAMs' 50 ps hold
+requirement would put on about 1,500 write-data pins per slice.
+
+The update engine decides where a rule goes. Software stages the rule with its 16-bit mask in two
+forms: the key with its rule word, and the whole leaf bucket that the rule would join. The engine
+looks for the lowest subtable of the target slice whose mask equals the rule's mask and whose row at
+the rule's hash is free in the occupancy map. It writes the tuple form there, or else writes the
+staged bucket to the leaf that software chose. RESULT reports the choice, the row and the hash.
+
+The occupancy map holds one flop per subtable row of every slice, 3,072 at three subtables. A
+tuple-row command rewrites or deletes one entry and sets or clears its occupancy bit. A subtable's
+mask can change only while none of its rows is occupied, so lookups in flight never see a mask
+change in a subtable that holds entries.
+
+A tree rule must stand in every leaf that its fields cover under the cuts, so a rule that spans
+several leaves takes one bucket write and one slot per leaf. The 256x128, 256x256 and 256x64 macros
+have no write mask, so software keeps a shadow copy and writes a whole bucket, a whole action row of
+four actions, or a whole node. A hit-bitmap row is read and cleared by one token, which reads the row
+on the read port while it writes zeros on the write port, so no hit is lost between the read and the
+clear.
+
+Clock domains, crossings and resets
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Logic
+   * - ``core_clk``
+     - 943 ps
+     - lookup pipeline, update engine, all tables
+   * - ``fabric_clk``
+     - 2.5 ns, asynchronous to ``core_clk``
+     - AHB-Lite slave, register map, staging registers
+
+A command crosses from the fabric domain to the core by a four-phase request and acknowledge, each
+through a two-flop synchronizer. The staged data is held stable by the fabric side and captured by
+the core when it sees the synchronized request. The result returns the same way and is captured by
+the fabric on the synchronized acknowledge. The only other crossings are ``core_rst_n`` and the
+core's initialising flag, each brought into ``fabric_clk`` through a synchronizer, and
+``ahb_hresetn`` brought into ``core_clk`` through a synchronizer. The update engine takes a request
+only while the synchronized fabric reset is released.
+
+Every flop has a synchronous reset or none, so every flop can be a scan flop. A clock gate's enable
+is ORed with its domain's reset, so every gated flop sees clock edges while its reset is asserted.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``core_rst_n`` is asynchronous at the pin and passes a two-flop synchronizer. Keys accepted before
+the synchronized reset acts, and lookups in flight, are lost and give no result. When the reset ends,
+the intake sends 256 initialisation tokens that write zeros to every row of every table and of the
+hit bitmap, and the occupancy map, masks, root cuts and default action are cleared by the reset
+itself. ``key_ready`` stays low until the last token has been sent. The fabric side sees the core
+reset and the initialisation through its synchronizers. While either is set it answers a write to
+CMD with ERROR, drops a pending command with error code 3, and sets a sticky status bit that
+software clears. The fabric registers and the staged data are untouched.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+``ahb_hresetn`` is synchronous to ``fabric_clk``, as the bridge drives it, so it needs no
+synchronizer there. The fabric logic leaves reset on the bridge's own edge and takes a transfer in
+the first cycle after. The tables and the lookup path keep running. A command in flight is either
+carried out in full by the core or not at all, and its result is lost. After the reset the fabric
+waits for the synchronized acknowledge to fall before it raises a new request, so no stale
+acknowledge is taken for a new command.
+
+Size
+----
+
+The requirements estimate 20,000 cells per slice and 14,000 at the top, 94,000 in all, with 45
+macros at three subtables. The subtable count ``TUPLE_TABLES`` sets a slice's size, since each
+subtable brings two macros, a CRC lane and a 128-bit compare bank. The count at the first synthesis,
+at two, three and four subtables, is in the run record of that synthesis, and the value chosen is
+the one nearest the required size.
+
+Floorplan
+---------
+
+The die is a rectangle 1.5 times as wide as it is tall. The slices fill the four quadrants, NW and SW
+in R0 and NE and SE mirrored about the vertical axis (MY), so every slice's port edge faces the
+spine. The spine is the center column and holds the top logic, the four action macros and the hit
+bitmap.
+
+Slice outline
+~~~~~~~~~~~~~
+
+Utilization is standard cells, taps and macros over the core area, for one level. A slice starts at
+50%, so its core is about twice its macro and cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - six ``fakeram_256x128``, 16.72 x 84.0 um each
+     - 8,427
+   * - three ``fakeram7_256x34``, 8.93 x 42.0 um each
+     - 1,125
+   * - one ``fakeram_256x64``, 16.72 x 42.0 um
+     - 702
+   * - macros
+     - 10,254
+   * - standard cells (20,000 at about 0.15 um2)
+     - about 3,000
+   * - core at 50%
+     - about 26,500
+
+Every kit macro has all of its signal pins on its left edge on M4, and a slice routes no layer above
+M5. So a slice's macros stand in columns paired pin edge to pin edge, an MY macro beside an R0 macro,
+around an escape channel of about 15 um. A column is a tuple key macro over its 256x34 word macro
+(126 um tall), or a leaf macro, with the node macro over one leaf. A pair is
+16.72 + 15 + 16.72 = 48.4 um wide, and three pairs with their gaps take about 150 um along the
+slice's outer edge. Each channel holds the logic that reduces its macros' pins (a compare bank, the
+range comparators) before the wires turn toward the spine. The remaining strip along the spine edge
+holds the CRC lanes, the root cut, the select and the ports. A core 145 um tall fits the 126 um
+columns with room for the rails and the tap rows, and 26,500 um2 over 145 um gives a width of about
+185 um.
+
+Die outline
+~~~~~~~~~~~
+
+Two slices stack in each half with a channel of at most 12 um, so the die is about 2 x 145 + 12 =
+302 um tall. At 1.5:1 it is about 455 um wide, which leaves a spine of 455 - 2 x 185 = 85 um. In the
+spine the four action macros (33.25 x 84 um) stand in two columns with their pin edges facing a
+middle channel of about 18 um that holds the word select and the result registers. The merge and the
+intake sit at mid-height, the AHB logic north and the clock entry south.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Layer
+     - Pins
+   * - slice
+     - spine edge (east in R0)
+     - M4
+     - 527 inputs, 38 outputs, ``core_clk`` at the middle of the edge
+   * - top
+     - west, at mid-height by the west channel
+     - M4 or M6
+     - ``key_*``, ``key_ready`` (146)
+   * - top
+     - east, at mid-height by the east channel
+     - M4 or M6
+     - ``res_*`` (94)
+   * - top
+     - north, over the spine
+     - M5 or M7
+     - ``ahb_*``, ``fabric_clk`` (86)
+   * - top
+     - south, over the spine
+     - M5 or M7
+     - ``core_clk`` at the center, ``core_rst_n``, ``scan_*`` (75)
+
+A slice edge of 145 um holds about 3,000 M4 tracks at a 48 nm pitch, so 566 pins fit with four
+tracks between neighbours.
+
+Timing budgets
+--------------
+
+All budgets are at SS with 5% derates early and late on cells and nets, 10% on the SRAMs (their
+Liberty is a typical-only view), 28 ps setup and 8 ps hold uncertainty on ``core_clk`` and 75 ps
+setup on ``fabric_clk``. Port budgets count from the mean clock arrival at the registers.
+
+.. list-table:: Block ports
+   :header-rows: 1
+
+   * - Interface
+     - Outside
+     - Left inside a 943 ps cycle
+   * - ``key_*`` in
+     - 380 ps
+     - 535 ps for the wire from the west edge to the intake in the spine
+   * - ``key_ready`` out
+     - 380 ps
+     - 535 ps from the intake register to the west edge
+   * - ``res_*`` out
+     - 425 ps
+     - 490 ps from the result registers to the east edge
+   * - ``ahb_*``
+     - 1,250 ps each way
+     - 1,175 ps of the 2.5 ns cycle
+
+The SRAMs give read data 218 ps after the clock (240 ps derated) and need 50 ps of setup and hold.
+The slice budgets follow from the spine registers on either side of the slice and are written in
+the slice constraints with their derivation.
+
+Clock tree
+----------
+
+The top trunk runs from ``core_clk`` at the middle of the south edge up the spine on M6 and M7 to the
+die center, and branches there four ways to the slice clock pins, which are equally far from it. The
+spine's own sinks hang off the same trunk. Inside a slice the tree runs on M4 and M5. Only the last
+net to each sink may use other layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Built to
+   * - insertion, block pin to any sink
+     - 595 ps
+     - about 245 ps to the slice pins, then the slice
+   * - insertion, slice pin to its sinks
+     - 350 ps
+     - 350 ps
+   * - skew in a slice
+     - 80 ps
+     - 60 ps
+   * - skew across the block
+     - 100 ps
+     - slice clock pins matched within 10 ps
+   * - trunk to a slice pin
+     -
+     - 151 um up the spine and about 121 um to each pin
+
+Skew is the spread of propagated clock arrival over a scope's sinks, registers and macro clock pins
+alike, at each corner. With 5% derates, two slices at 60 ps each and pins matched within 10 ps
+keep the block under 100 ps.
+
+Power
+-----
+
+Slices carry M1 and M2 rails and M5 straps, and their supply pins are the M5 straps. The top adds
+M8 and M9 straps and joins the slices' M5 through via stacks, with M8 at a pitch of 20 um or less
+over the slices. The static IR-drop limit of 3% per rail is shared as 1% in a slice and 2% at the
+top, since the drops of the two levels add. The slice's drop is analysed with the supply fed where
+the top's via stacks land. Macro power for the drop analysis is 0.9 mW per 256x34, 256x64 and
+64x64 macro, 1.6 mW per 256x128 and 3.0 mW per 256x256.
+
+Manufacturability
+-----------------
+
+These rules tighten the kit's own:
+
+- Clock nets route on M4 and M5 in a slice and on M6 and M7 at the top, except the last net to
+  each sink.
+- Every clock gate and every cell with five or more signal pins, scan flops included, has one
+  empty site on each side.
+- One M7 track in four across the block carries no signal wire, for the chip's routing.
+
+A script on each routed database counts clock wire off its layers, signal wire on the reserved
+tracks and padding violations, and all three counts must be zero.
+
+Scan
+----
+
+The design has full scan with eight chains per slice and four at the top. Chains 32 to 34 are on
+``core_clk`` and chain 35 on ``fabric_clk``, so no chain mixes clocks, and no chain ends on the
+first stage of a synchronizer. In shift mode both clocks run at 10 ns. The hand-instantiated clock
+gates take ``scan_en`` as their test enable. While ``scan_mode`` is high every SRAM's chip and write
+enables are held low, so scan shifting cannot write the tables.

@@ -1,0 +1,36 @@
+include = "signoff/pcl_slice.limits.toml"
+design = "designs/pcl_slice.json"
+
+[files]
+synth = "build/pcl_slice/1_synth.v"
+odb = "build/pcl_slice/6_final.odb"
+gds = "build/pcl_slice/6_final.gds"
+
+# functional and scan shift modes
+[[mode]]
+name = "func"
+sdc = ["constraints/pcl_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pcl_slice.shift.sdc"]
+
+# kit macros with the project's overwrite models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/macros/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+# scan flops and chains come from the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"

@@ -1,0 +1,52 @@
+include = "signoff/sortie_pcl.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/sortie_pcl/1_synth.v"
+odb = "build/sortie_pcl/6_final.odb"
+gds = "build/sortie_pcl/6_final.gds"
+
+# functional and scan shift modes
+[[mode]]
+name = "func"
+sdc = ["constraints/sortie_pcl.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sortie_pcl.shift.sdc"]
+
+# hardened slice, placed four times
+[[macro]]
+name = "pcl_slice"
+lef = "build/pcl_slice/pcl_slice.lef"
+gds = "build/pcl_slice/6_final.gds"
+lib = { slow = "build/pcl_slice/pcl_slice_slow.lib", fast = "build/pcl_slice/pcl_slice_fast.lib", typical = "build/pcl_slice/pcl_slice_typical.lib" }
+
+# kit macros with the project's overwrite models
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/macros/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+# scan flops and chains come from the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
