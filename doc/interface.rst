@@ -284,7 +284,7 @@ VNI equals the node's VNI.
    * - [124:93]
      - destination prefix
    * - [92:87]
-     - destination prefix length
+     - destination prefix length, 0 to 32 (larger values act as 32)
    * - [86:71], [70:55]
      - source port low and high, inclusive
    * - [54:39], [38:23]
@@ -385,7 +385,10 @@ wait state and an OKAY response, except in the cases below, which get the two-cy
 - a write to CMD, KEY, RULE, MASK or DATA while STATUS.busy is set;
 - a write to CMD while STATUS.core_down is set.
 
-A write to STATUS clears bit 2 where the written bit 2 is one, and ignores the other bits.
+A write to STATUS clears bit 2 where the written bit 2 is one, and ignores the other bits. A CMD
+write counts as busy from its address phase, so a staging or CMD write right behind it gets ERROR and
+a STATUS read right behind it shows busy. A read right behind a write to the same register returns
+the written value.
 
 Commands
 ~~~~~~~~
@@ -448,7 +451,11 @@ staging registers again. Each command that writes a table entry takes exactly on
 Any other opcode, and a subtable number of ``TUPLE_TABLES`` or more for TUPLE_WRITE, TUPLE_DELETE or
 MASK_WRITE, completes at once with error code 1 and takes no slot. For INSERT, RESULT[2] tells where
 the rule went, RESULT[4:3] the subtable, RESULT[15:8] the row (the hash's low byte or the leaf) and
-RESULT[31:16] the CRC-16 of KEY under MASK. The other commands leave RESULT[31:2] zero.
+RESULT[31:16] the CRC-16 of KEY under MASK. RESULT[4:3] is zero when INSERT places the rule in a
+leaf. The other commands leave RESULT[31:2] zero. Command fields that an opcode does not use are
+ignored: row[9:8] for slice commands, row[9:6] for HIT_READ_CLEAR, the subtable for commands other
+than TUPLE_WRITE, TUPLE_DELETE and MASK_WRITE, and the slice for ACTION_WRITE, DEFAULT_WRITE and
+HIT_READ_CLEAR.
 
 .. list-table:: Error codes
    :header-rows: 1
@@ -480,23 +487,32 @@ low. It changes each store at the stage where lookups read it. So:
 Resets
 ------
 
-``core_rst_n`` is synchronised by two ``core_clk`` flops before it acts. Keys accepted before the
-synchronised reset acts, and lookups in flight, are lost and give no result. While the core is in
-reset ``key_ready`` and ``res_valid`` are low. When the reset ends, initialisation writes zeros to
-every row of every table and the hit bitmap, one row a cycle for 256 cycles, and clears the
-occupancy map, the subtable masks, the root cuts and the default action. ``key_ready`` rises on the
-edge after the last initialisation slot. STATUS.core_down is set while the core is in reset or
-initialising, as seen through a two-flop synchroniser in the fabric domain, and STATUS.core_reset_seen
-is set by every core reset, however short, since initialisation always follows. A command pending
-when the core goes down completes with error code 3, and its writes, if any landed, are erased by
-initialisation. While the core is down a write to CMD gets ERROR.
+``core_rst_n`` is synchronised by two ``core_clk`` flops before it acts, so it must stay low for at
+least three ``core_clk`` cycles, and ``core_clk`` must run during reset because every reset in the
+design is synchronous. Results already registered when the synchronised reset acts, up to two cycles
+after the pin falls, still come out. Keys accepted before then that have not given their result are
+lost. While the core is in reset ``key_ready`` and ``res_valid`` are low. When the reset ends,
+initialisation writes zeros to every row of every table and the hit bitmap, one row a cycle for 256
+cycles, and the reset itself clears the occupancy map, the subtable masks, the root cuts and the
+default action. With ``core_rst_n`` rising between edges E and E+1, ``key_ready`` is high from edge
+E+258.
+
+STATUS.core_down is set while the core is in reset or initialising, as seen through two-flop
+synchronisers in the fabric domain. The core's initialising flag stays set until the last
+initialisation token has written the spine, about ten core cycles after ``key_ready`` rises.
+STATUS.core_reset_seen is set by every core reset, however short, since initialisation always
+follows, and writing one to it has no effect while the core is still down. A command pending when
+the core goes down completes with RESULT 0x0000_0003 (error code 3) and leaves HITS unchanged, and
+its writes, if any landed, are erased by initialisation. While the core is down a write to CMD gets
+ERROR.
 
 ``ahb_hresetn`` is synchronous to ``fabric_clk`` and acts on the first edge at which it is sampled low.
 A transfer whose address phase is on the first edge at which it is sampled high is taken. A fabric
 reset clears STATUS.busy, RESULT, HITS, CMD and the error response, and leaves the tables and the
 lookup path running. A command that was pending at the fabric reset is either carried out in full by
 the core or not at all, and its result is lost. A command written after the fabric reset is taken at
-once and is sent to the core only when the core has finished the earlier one.
+once and is sent to the core only when the core has finished the earlier one. CMD reads zero after a
+fabric reset.
 
 Slice partition
 ---------------

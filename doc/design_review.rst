@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by reviewers who had no part
+in it and who worked concrete cases through it. Each finding below was checked against the plan and
+the kit, and the plan carries its fix. The last column names the bench run (``+test=NAME``) or the
+flow run that covers the finding, and the status column says whether it has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 26 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - O1
+     - medium
+     - Key K1 hits subtable 0 row 10 (rule 100) at edge 4. K2 reads row 20 at edge 5, so the 256x34
+       output now shows rule 200 and K1 leaves with rule 200's ID and action. The same loss hits the
+       range rules after edge 7 and the node's valid and VNI match after edge 5.
+     - Each subtable's priority and rule ID and the node's valid and VNI match are registered at edge
+       5, and both range rules' priority and rule ID at edge 7.
+     - ``review_ops``: back-to-back keys that hit different rows of one subtable and different leaves,
+       compared with the model on every result.
+   * - O2
+     - high
+     - The kit's macro models write ``wd_in OR mem`` and start unknown, so initialisation leaves X, a
+       delete leaves valid set, and bucket and action rewrites keep old ones.
+     - The project's own overwrite models of all five macros (``tb/macros``).
+     - ``review_ops``: delete then lookup, rewrite of a bucket and of an action row; ``core_reset``:
+       lookups after initialisation. The four-state check after reset comes with the first routed
+       netlist.
+   * - O3
+     - high
+     - A rule with the destination wildcarded is written to leaf 40 of node 5, whose cut on destination
+       bits [31:30] spans leaves 40 to 43. A key with destination 192.168.0.1 goes to leaf 43 and
+       misses.
+     - A tree rule is written into every leaf its fields cover, one bucket write and one slot per leaf.
+       The specification states it.
+     - ``review_ops``: a wildcard rule replicated over all its leaves, with keys sent to each leaf.
+   * - O4, L4
+     - medium
+     - Software reads hit-bitmap row 5, and a hit on rule 321 sets bit 1 before a separate clear
+       arrives about 30 core cycles later. The clear erases an unread hit.
+     - Read-and-clear is one token: at edge 10 it reads the row and writes zeros, and the old row goes
+       to status.
+     - ``review_ops``: read-and-clear under sustained hits on the same row; every hit is seen exactly
+       once over successive reads.
+   * - O5
+     - medium
+     - A rule for VNI 0 exactly and a rule for every tenant stage alike, since the masked key has zero
+       VNI bits either way. A VNI-0 rule in the VNI-off subtable hits a key from VNI 7.
+     - Software stages the rule's 16-bit mask, and the engine matches it against the subtable masks
+       and applies it before hashing.
+     - ``review_ops``: two subtables differing only in VNI enable, rules for VNI 0 and for all tenants,
+       keys from VNI 0 and 7.
+   * - L1
+     - high
+     - Software reads a core-domain register during a 2 us core reset. The request waits for an
+       acknowledge that the core in reset never gives. After a short reset nothing tells software
+       that the tables were cleared.
+     - The core reset and the initialising flag are synchronized into the fabric domain. The fabric
+       side answers ERROR at once while either is set, drops a pending request with ERROR, and sets
+       a sticky status bit.
+     - ``ahb_errors`` and ``core_reset``: commands during core reset and initialisation, and the
+       sticky bit after a short reset with no access.
+   * - L2
+     - high
+     - Occupancy bits are only ever set. Re-staging rule 7 at a new priority sends it to a leaf while
+       the old tuple entry keeps winning, and a mask change leaves stale entries that hit.
+     - A tuple-row command rewrites or deletes an entry and sets or clears its occupancy bit. A mask
+       write to an occupied subtable completes with an error.
+     - ``review_limits``: insert, delete, reinsert at a new priority; a full subtable row; a mask
+       write to an occupied subtable.
+   * - L3
+     - medium
+     - The bridge releases HRESETn on an edge and drives a write at the next one, while a two-flop
+       synchronized reset still holds the slave, so the write is dropped. On the key side, keys are
+       accepted for two edges after ``core_rst_n`` falls and get no result.
+     - ``ahb_hresetn`` is synchronous to ``fabric_clk`` with no synchronizer. The specification states
+       that keys accepted before the synchronized core reset acts are lost.
+     - ``fabric_reset``: an AHB write in the first cycle after ``ahb_hresetn`` rises; ``core_reset``:
+       keys in the cycles around ``core_rst_n`` falling.
+   * - L5
+     - medium
+     - The occupancy map's clock gate is closed when ``core_rst_n`` falls, so its flops keep their bits
+       through reset while initialisation zeroes the tables. Rules then go to leaves although their
+       rows are free.
+     - ``pcl_clock_gate`` ORs its domain's reset into the enable.
+     - ``review_limits``: fill rows, core reset with the engine idle, then inserts that must land in
+       the subtables. Gate-level runs from all ones come with the sign-off's gate-level simulation.
+   * - B1
+     - high
+     - All ten slice macros in one 84 um band take 126 um of a 140 um slice; every macro's signal pins
+       sit on its left edge on M4, and the 14 um left cannot take about 2,000 wires on M3 and M5.
+     - Macros stand in columns paired pin edge to pin edge around 15 um escape channels that hold the
+       compare banks and range comparators; the outline is derived from that band.
+     - The first slice floorplan and placement with its congestion map and layout picture (runs/);
+       global route with no overflow comes with the first routed slice.
+   * - B2
+     - medium
+     - With utilization measured as standard cells over the area outside macros, 20,000 cells reach
+       only 12% to 39% in any outline that holds the macros.
+     - Utilization is standard cells, taps and macros over the core, as the sign-off reports it for
+       one level. The slice core is about twice its macro and cell area.
+     - The project's utilization script on the first placed slice, with its derivation in the
+       specification.
+   * - B3
+     - medium
+     - Unit by unit the top needs 17,000 to 19,000 cells, 9,000 to 11,000 of them in the occupancy
+       map, and a slice 11,000 to 15,000 before hold buffers, so the planned split does not hold.
+     - Cells are counted at the first synthesis at two, three and four subtables, ``TUPLE_TABLES`` is
+       set nearest the required size, and the split is corrected from the count.
+     - The cell count table of the first synthesis in runs/, and the choice in the specification.
+   * - B4
+     - medium
+     - With 5% derates a slice at 80 ps leaves about 58 ps of nominal spread, and two such slices give
+       96 ps of the block's 100, with trunks of 104 and 234 um to the slice pins from a south entry.
+     - Skew is the spread of propagated arrival at each corner. A slice is built to 60 ps, the four
+       slice clock pins are matched within 10 ps, and the trunk branches four ways at the die center.
+     - The project's skew and insertion script on the routed design, per slice and across the block,
+       at both corners; not run yet, since no level has a clock tree.
+   * - B5
+     - low
+     - Fed over its whole M5 straps, the slice's drop analysis leaves out the drop along a strap
+       between the top's M8 crossings, up to 1.2% with M8 every 40 um.
+     - The slice's drop analysis is fed where the top's via stacks land, and M8 has a pitch of 20 um
+       or less over the slices.
+     - The slice's ``ir`` check with those feed points, and the top's; not run yet, since no level is
+       routed.

@@ -1,0 +1,87 @@
+// Hit bitmap
+
+module pcl_hit_bitmap
+  import pcl_pkg::*;
+(
+  input  logic                    core_clk,
+  input  logic                    core_rst_n,
+  input  logic                    scan_en,
+  input  logic                    scan_mode,
+
+  // slot at edge 8
+  input  logic                    stage_lookup,
+  input  logic                    stage_init,
+  input  logic                    stage_hit_clear,
+  input  logic [5:0]              stage_row,
+
+  // merged slice responses, before edge 9
+  input  logic                    merge_hit,
+  input  logic [RULE_ID_W-1:0]    merge_rule_id,
+
+  // row read by the last read-and-clear, valid after its edge 10
+  output logic [63:0]             hit_row
+);
+
+  // Set one bit on a hit, or write zeros to a whole row for INIT and read-and-clear
+  logic row_write;
+  logic write_next;
+  logic [5:0] address_next;
+  logic [63:0] mask_next;
+
+  assign row_write = stage_init | stage_hit_clear;
+  assign write_next = (stage_lookup & merge_hit) | row_write;
+  assign address_next = stage_lookup ? merge_rule_id[11:6] : stage_row;
+  assign mask_next = stage_lookup ? 64'(1) << merge_rule_id[5:0] : '1;
+
+  // Register the register file's pins at edge 9, so that they come straight from flops
+  logic write;
+  logic read;
+  logic set;
+  logic [5:0] address;
+  logic [63:0] mask;
+  logic [63:0] data;
+  logic port_clk;
+  logic port_load;
+
+  assign port_load = stage_lookup | row_write;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      write <= 1'b0;
+      read <= 1'b0;
+    end else begin
+      write <= write_next;
+      read <= stage_hit_clear;
+    end
+  end
+
+  pcl_clock_gate u_port_gate (
+    .clk      (core_clk),
+    .rst_n    (1'b1),
+    .enable   (port_load),
+    .scan_en  (scan_en),
+    .gated_clk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    set <= stage_lookup;
+    address <= address_next;
+    mask <= mask_next;
+  end
+
+  assign data = {64{set}};
+
+  // Read the old row on the edge that clears it
+  pcl_rf_64x64 u_rf (
+    .clk          (core_clk),
+    .scan_mode    (scan_mode),
+    .read_enable  (read),
+    .read_address (address),
+    .read_data    (hit_row),
+    .write        (write),
+    .write_address(address),
+    .write_data   (data),
+    .write_mask   (mask)
+  );
+
+endmodule

@@ -1,0 +1,29 @@
+// SRAM wrapper, 256x34
+
+module pcl_sram_256x34 (
+  input  logic         clk,
+  input  logic         scan_mode,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   address,
+  input  logic [33:0]  write_data,
+  output logic [33:0]  read_data
+);
+
+  // Hold the macro idle in scan test, so that the tables keep their contents.
+  logic chip_enable;
+  logic write_enable;
+
+  assign chip_enable = enable & ~scan_mode;
+  assign write_enable = write & ~scan_mode;
+
+  fakeram7_256x34 u_macro (
+    .clk    (clk),
+    .ce_in  (chip_enable),
+    .we_in  (write_enable),
+    .addr_in(address),
+    .wd_in  (write_data),
+    .rd_out (read_data)
+  );
+
+endmodule
