@@ -68,7 +68,8 @@
       "+test=fabric_reset",
       "+test=ahb_errors",
       "+test=review_ops",
-      "+test=review_limits"
+      "+test=review_limits",
+      "+test=match_logic"
     ]
   },
   "spec": "doc/specification.rst",

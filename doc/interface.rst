@@ -104,7 +104,8 @@ Block ports
        and chain 35 on ``fabric_clk``
 
 ``scan_en`` and ``scan_mode`` must be low in functional operation. While ``scan_mode`` is high, every
-SRAM's chip enable and write enable are held low, so the tables keep their contents through scan test.
+SRAM's chip enable and write enable are held low, so the tables keep their contents through scan test,
+and the results of lookups are undefined.
 In the RTL ``scan_out`` is tied low; scan insertion connects the chains.
 
 Key format
@@ -368,7 +369,7 @@ Registers are 32 bits wide at word addresses of the 12-bit ``ahb_haddr``.
      - staged data, 384 bits, DATA0 holds bits [31:0]
 
 Registers marked "none" are not reset, so a command in flight at a fabric reset keeps its data. Their
-contents are undefined until written.
+contents are undefined until written. Bits that a register does not define read as zero.
 
 Transfers
 ~~~~~~~~~
@@ -449,7 +450,9 @@ staging registers again. Each command that writes a table entry takes exactly on
      - returns the hit-bitmap row in HITS_LO and HITS_HI and clears it, in one slot
 
 Any other opcode, and a subtable number of ``TUPLE_TABLES`` or more for TUPLE_WRITE, TUPLE_DELETE or
-MASK_WRITE, completes at once with error code 1 and takes no slot. For INSERT, RESULT[2] tells where
+MASK_WRITE, crosses to the core like any command and completes there with error code 1 and no slot.
+A MASK_WRITE refused with code 2 takes no slot either. INSERT compares MASK with each subtable mask as
+raw 16-bit values. For INSERT, RESULT[2] tells where
 the rule went, RESULT[4:3] the subtable, RESULT[15:8] the row (the hash's low byte or the leaf) and
 RESULT[31:16] the CRC-16 of KEY under MASK. RESULT[4:3] is zero when INSERT places the rule in a
 leaf. The other commands leave RESULT[31:2] zero. Command fields that an opcode does not use are
@@ -494,14 +497,15 @@ after the pin falls, still come out. Keys accepted before then that have not giv
 lost. While the core is in reset ``key_ready`` and ``res_valid`` are low. When the reset ends,
 initialisation writes zeros to every row of every table and the hit bitmap, one row a cycle for 256
 cycles, and the reset itself clears the occupancy map, the subtable masks, the root cuts and the
-default action. With ``core_rst_n`` rising between edges E and E+1, ``key_ready`` is high from edge
-E+258.
+default action. With ``core_rst_n`` rising between edges E and E+1, ``key_ready`` is driven high at edge E+258, so
+the first key can be accepted at edge E+259.
 
 STATUS.core_down is set while the core is in reset or initialising, as seen through two-flop
 synchronisers in the fabric domain. The core's initialising flag stays set until the last
 initialisation token has written the spine, about ten core cycles after ``key_ready`` rises.
-STATUS.core_reset_seen is set by every core reset, however short, since initialisation always
-follows, and writing one to it has no effect while the core is still down. A command pending when
+STATUS.core_reset_seen is set on every ``fabric_clk`` edge at which the synchronised core-down
+signal is set, so every core reset sets it, however short, since initialisation always follows.
+Writing one to it has no effect while the core is still down, and a fabric reset clears it. A command pending when
 the core goes down completes with RESULT 0x0000_0003 (error code 3) and leaves HITS unchanged, and
 its writes, if any landed, are erased by initialisation. While the core is down a write to CMD gets
 ERROR.
