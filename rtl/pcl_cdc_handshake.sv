@@ -34,10 +34,18 @@ module pcl_cdc_handshake (
     .q  (core_rst_n)
   );
 
+  // Register the fabric reset before it crosses, so that the crossing starts at a flop and not at
+  // the port, whose input budget would use up the bound on the crossing.
+  logic fabric_up;
+
+  always_ff @(posedge fabric_clk) begin
+    fabric_up <= fabric_rst_n;
+  end
+
   // Bring the fabric reset, the request and the core state across
   pcl_sync u_fabric_reset_sync (
     .clk(core_clk),
-    .d  (fabric_rst_n),
+    .d  (fabric_up),
     .q  (core_fabric_up)
   );
 
