@@ -2,9 +2,9 @@ include = "signoff/pcl_slice.limits.toml"
 design = "designs/pcl_slice.json"
 
 [files]
-synth = "build/pcl_slice/1_synth.v"
-odb = "build/pcl_slice/6_final.odb"
-gds = "build/pcl_slice/6_final.gds"
+synth = "build/pcl_slice/synth.v"
+odb = "build/pcl_slice/final.odb"
+gds = "build/pcl_slice/final.gds"
 
 # functional and scan shift modes
 [[mode]]

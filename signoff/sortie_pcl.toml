@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/sortie_pcl/1_synth.v"
-odb = "build/sortie_pcl/6_final.odb"
-gds = "build/sortie_pcl/6_final.gds"
+synth = "build/sortie_pcl/synth.v"
+odb = "build/sortie_pcl/final.odb"
+gds = "build/sortie_pcl/final.gds"
 
 # functional and scan shift modes
 [[mode]]
@@ -19,9 +19,9 @@ sdc = ["constraints/sortie_pcl.shift.sdc"]
 # hardened slice, placed four times
 [[macro]]
 name = "pcl_slice"
-lef = "build/pcl_slice/pcl_slice.lef"
-gds = "build/pcl_slice/6_final.gds"
-lib = { slow = "build/pcl_slice/pcl_slice_slow.lib", fast = "build/pcl_slice/pcl_slice_fast.lib", typical = "build/pcl_slice/pcl_slice_typical.lib" }
+lef = "build/slice_views/pcl_slice.lef"
+gds = "build/pcl_slice/final.gds"
+lib = { slow = "build/slice_views/pcl_slice_slow.lib", fast = "build/slice_views/pcl_slice_fast.lib" }
 
 # kit macros with the project's overwrite models
 [[macro]]

@@ -1,0 +1,51 @@
+# Placement repair and legalization
+
+source flow/setup.tcl
+open_stage $build_dir/global_place.odb
+apply_padding
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout with LVT and RVT only.
+set_dont_use *_ASAP7_75t_SL
+repair_design
+
+# Repair setup, with SLVT allowed where a path still fails.
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $dont_use_cells
+repair_timing -setup -repair_tns 100
+
+# legalize with the padding
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# report timing and area
+report_corner_slack
+report_design_area
+set reports $build_dir/place
+report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 -format end > $reports.setup.rpt
+report_checks -path_delay max -scenes ss -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} \
+  -digits 1 >> $reports.setup.rpt
+report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 -format end > $reports.hold.rpt
+
+# count cells by threshold flavour
+set flavours [dict create L 0 R 0 SL 0]
+set cell_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  incr cell_count
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+    dict incr flavours $flavour
+  }
+}
+dict for {flavour count} $flavours {
+  puts [format "%-2s %6d cells, %5.1f%%" $flavour $count [expr {100.0 * $count / $cell_count}]]
+}
+
+check_constraints
+check_macros
+connect_supplies
+
+write_db $build_dir/place.odb

@@ -1,0 +1,5 @@
+# CI entry
+
+.PHONY: ci
+ci:
+	THREADS=$(THREADS) scripts/ci.sh

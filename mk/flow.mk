@@ -1,0 +1,79 @@
+# Synthesis, floorplan and placement
+
+OPENROAD := openroad -no_init -exit
+RTL := $(wildcard rtl/*.sv)
+LEVELS := pcl_slice sortie_pcl
+
+.PHONY: synth place ci-flow check-slice slice-congestion cellcount slice-picture
+
+synth: $(BUILD)/pcl_slice/synth.v $(BUILD)/sortie_pcl/synth.v
+
+place: $(BUILD)/pcl_slice/place.odb
+
+# slice through global placement, with its constraint, macro and supply checks
+ci-flow: $(BUILD)/pcl_slice/global_place.odb
+
+# synthesis of a level: $(1) level
+define synth_rules
+$(eval $(call content_stamp,$(BUILD)/$(1)/synth.sum,$(RTL) flow/synth.tcl))
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
+	@echo "synthesis of $(1)"
+	@LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) PACKAGE=rtl/pcl_pkg.sv THREADS=$(THREADS) \
+	  yosys -q -l $(BUILD)/$(1)/synth.log -c flow/synth.tcl > /dev/null \
+	  || { tail -n 20 $(BUILD)/$(1)/synth.log; exit 1; }
+	@grep -E 'cells$$$$|Chip area' $(BUILD)/$(1)/synth.cells.rpt
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# an OpenROAD stage: $(1) level, $(2) stage, $(3) database it starts from
+define stage_rules
+$(eval $(call content_stamp,$(BUILD)/$(1)/$(2).sum,$(3) flow/$(2).tcl flow/setup.tcl constraints/$(1).func.sdc))
+$(BUILD)/$(1)/$(2).sum: $(3)
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
+	@echo "$(2) of $(1)"
+	@LEVEL=$(1) THREADS=$(THREADS) $(OPENROAD) flow/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/$(2).log; exit 1; }
+endef
+$(eval $(call stage_rules,pcl_slice,floorplan,$(BUILD)/pcl_slice/synth.v))
+$(eval $(call stage_rules,pcl_slice,pins,$(BUILD)/pcl_slice/floorplan.odb))
+$(eval $(call stage_rules,pcl_slice,power,$(BUILD)/pcl_slice/pins.odb))
+$(eval $(call stage_rules,pcl_slice,scan,$(BUILD)/pcl_slice/power.odb))
+$(eval $(call stage_rules,pcl_slice,global_place,$(BUILD)/pcl_slice/scan.odb))
+$(eval $(call stage_rules,pcl_slice,place,$(BUILD)/pcl_slice/global_place.odb))
+
+# floorplan and scan settings held to the placed slice
+check-slice: $(BUILD)/pcl_slice/place.odb
+	@LEVEL=pcl_slice THREADS=$(THREADS) $(OPENROAD) scripts/check_floorplan.tcl
+
+# global route of the placed slice, with a map of any overflow
+slice-congestion: $(BUILD)/pcl_slice/place.odb
+	@LEVEL=pcl_slice THREADS=$(THREADS) $(OPENROAD) scripts/congestion.tcl > $(BUILD)/pcl_slice/congestion.log 2>&1 \
+	  || { grep -A20 'GRT-0096' $(BUILD)/pcl_slice/congestion.log; tail -n 20 $(BUILD)/pcl_slice/congestion.log; exit 1; }
+	@grep -A9 'GRT-0096' $(BUILD)/pcl_slice/congestion.log
+
+# layout picture of the placed slice
+slice-picture: $(BUILD)/pcl_slice/place.odb
+	@LEVEL=pcl_slice xvfb-run -a -s "-screen 0 1920x1200x24" openroad -no_init -gui -exit scripts/layout_picture.tcl \
+	  > $(BUILD)/pcl_slice/picture.log 2>&1 || { tail -n 20 $(BUILD)/pcl_slice/picture.log; exit 1; }
+
+# Cell count at two, three and four subtables, from a copy of the package with the value changed
+COUNT_TABLES := 2 3 4
+
+define count_rules
+$(BUILD)/cellcount/$(1)/pcl_pkg.sv: rtl/pcl_pkg.sv
+	@mkdir -p $$(dir $$@)
+	@sed -E 's/(parameter int TUPLE_TABLES = )[0-9]+;/\1$(1);/' $$< > $$@
+	@grep -q 'TUPLE_TABLES = $(1);' $$@
+$(foreach level,$(LEVELS),$(BUILD)/cellcount/$(1)/$(level)/synth.cells.rpt): $(BUILD)/cellcount/$(1)/%/synth.cells.rpt: \
+  $(BUILD)/cellcount/$(1)/pcl_pkg.sv $(RTL) flow/synth.tcl
+	@echo "synthesis of $$* at $(1) subtables"
+	@mkdir -p $$(dir $$@)
+	@LEVEL=$$* OUT_DIR=$$(dir $$@) PACKAGE=$$< THREADS=$(THREADS) \
+	  yosys -q -l $$(dir $$@)synth.log -c flow/synth.tcl > /dev/null \
+	  || { tail -n 20 $$(dir $$@)synth.log; exit 1; }
+endef
+$(foreach tables,$(COUNT_TABLES),$(eval $(call count_rules,$(tables))))
+
+cellcount: $(foreach tables,$(COUNT_TABLES),$(foreach level,$(LEVELS),$(BUILD)/cellcount/$(tables)/$(level)/synth.cells.rpt))
+	@tclsh scripts/cell_count.tcl $(BUILD)/cellcount $(COUNT_TABLES) > runs/cell_count.rst
+	@cat runs/cell_count.rst

@@ -1,0 +1,76 @@
+# Top level: slice views, floorplan, power grid and placement
+
+TOP_DIR := $(BUILD)/sortie_pcl
+VIEWS_DIR := $(BUILD)/slice_views
+TOP_NETLIST ?= $(TOP_DIR)/synth.v
+TOP_OPENROAD := openroad -no_init -exit
+
+# The views come from the newest slice database, which the script refuses unless it is placed. They
+# depend on a stamp of its contents, so that asking for the views never reruns the slice flow.
+SLICE_ODB ?= $(shell ls -t $(BUILD)/pcl_slice/*.odb 2>/dev/null | head -n 1)
+ifneq ($(SLICE_ODB),)
+$(eval $(call content_stamp,$(VIEWS_DIR)/slice.sum,$(SLICE_ODB)))
+else
+$(VIEWS_DIR)/slice.sum: FORCE
+	@echo "no slice database in $(BUILD)/pcl_slice"; exit 1
+endif
+SLICE_VIEWS := $(VIEWS_DIR)/pcl_slice.lef $(VIEWS_DIR)/pcl_slice_slow.lib $(VIEWS_DIR)/pcl_slice_fast.lib
+
+.PHONY: slice-views top-floorplan top-pdn top-place top-picture
+
+slice-views: $(SLICE_VIEWS)
+top-floorplan: $(TOP_DIR)/2_floorplan.odb
+top-pdn: $(TOP_DIR)/2_pdn.odb
+top-place: $(TOP_DIR)/3_place.odb
+top-picture: runs/sortie_pcl_place.png
+
+# one OpenROAD session for each view: $(1) view, $(2) file
+define view_rules
+$(2): $(VIEWS_DIR)/slice.sum flow/slice_views.tcl flow/setup.tcl constraints/pcl_slice.func.sdc
+	@mkdir -p $(VIEWS_DIR)
+	@echo "slice view $(1) from $(SLICE_ODB)"
+	@LEVEL=pcl_slice VIEW=$(1) VIEWS_DIR=$(VIEWS_DIR) SLICE_ODB=$(SLICE_ODB) THREADS=$(THREADS) \
+	  $(TOP_OPENROAD) flow/slice_views.tcl > $(VIEWS_DIR)/$(1).log 2>&1 \
+	  || { tail -n 20 $(VIEWS_DIR)/$(1).log; exit 1; }
+endef
+$(eval $(call view_rules,abstract,$(VIEWS_DIR)/pcl_slice.lef))
+$(eval $(call view_rules,slow,$(VIEWS_DIR)/pcl_slice_slow.lib))
+$(eval $(call view_rules,fast,$(VIEWS_DIR)/pcl_slice_fast.lib))
+
+# a top stage: $(1) stage, $(2) database, $(3) inputs
+define top_stage_rules
+$(TOP_DIR)/$(2): flow/top_$(1).tcl flow/setup.tcl constraints/sortie_pcl.func.sdc $(3)
+	@mkdir -p $(TOP_DIR)
+	@echo "top $(1)"
+	@LEVEL=sortie_pcl VIEWS_DIR=$(VIEWS_DIR) NETLIST=$(TOP_NETLIST) THREADS=$(THREADS) \
+	  $(TOP_OPENROAD) flow/top_$(1).tcl > $(TOP_DIR)/$(1).log 2>&1 \
+	  || { tail -n 30 $(TOP_DIR)/$(1).log; exit 1; }
+endef
+$(eval $(call top_stage_rules,floorplan,2_floorplan.odb,$(TOP_NETLIST) $(SLICE_VIEWS)))
+$(eval $(call top_stage_rules,pdn,2_pdn.odb,$(TOP_DIR)/2_floorplan.odb))
+$(eval $(call top_stage_rules,place,3_place.odb,$(TOP_DIR)/2_pdn.odb $(SLICE_VIEWS)))
+
+# Picture of the placed top, 1,000 pixels across: the macros, the pins on M4 and M6 and a map of the
+# cell density, since single cells are too small to draw at this scale. The power grid is left out.
+# The GUI has no view of its own under a virtual display, so the area is named.
+define top_picture_tcl
+read_db $(TOP_DIR)/3_place.odb
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Layers/M4" visible true
+gui::set_display_controls "Layers/M6" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Heat Maps/Placement Density" visible true
+set die [[ord::get_db_block] getDieArea]
+set width [expr {[$$die xMax] / 1000.0}]
+save_image -area [list 0 0 $$width [expr {[$$die yMax] / 1000.0}]] -resolution [expr {$$width / 1000}] $(abspath runs/sortie_pcl_place.png)
+endef
+
+runs/sortie_pcl_place.png: $(TOP_DIR)/3_place.odb
+	$(file >$(TOP_DIR)/picture.tcl,$(top_picture_tcl))
+	@rm -f $@
+	@xvfb-run -a openroad -no_init -gui -exit $(TOP_DIR)/picture.tcl > $(TOP_DIR)/picture.log 2>&1 \
+	  || { tail -n 20 $(TOP_DIR)/picture.log; exit 1; }
+	@test -s $@ || { echo "no picture written"; exit 1; }
