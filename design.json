@@ -86,8 +86,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/sortie_pcl.func.sdc",
-      "constraints/sortie_pcl.shift.sdc"
+      "constraints/sortie_pcl.func.sdc"
     ]
   },
   "goal": {

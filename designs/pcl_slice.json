@@ -64,8 +64,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/pcl_slice.func.sdc",
-      "constraints/pcl_slice.shift.sdc"
+      "constraints/pcl_slice.func.sdc"
     ]
   },
   "goal": {

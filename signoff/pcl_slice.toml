@@ -6,6 +6,16 @@ synth = "build/pcl_slice/synth.v"
 odb = "build/pcl_slice/final.odb"
 gds = "build/pcl_slice/final.gds"
 
+# Port budgets of the slice, derived from the spine registers on either side (specification,
+# Timing budgets): requests and write data leave spine flops at edge 1 and cross the spine edge, and
+# responses feed the four-way merge ahead of the edge-9 register.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.560]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 # functional and scan shift modes
 [[mode]]
 name = "func"

@@ -7,6 +7,56 @@ synth = "build/sortie_pcl/synth.v"
 odb = "build/sortie_pcl/final.odb"
 gds = "build/sortie_pcl/final.gds"
 
+# Budgets of the ports that the specification's limits leave out: the scan ports in both modes, and
+# every interface in scan shift, where both clocks run at 10 ns and the functional budgets are kept.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "key_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+output_ns = [0.0, 0.425]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.250]
+output_ns = [0.0, 1.250]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# clocks and the core reset
+[[timing.port]]
+name = "core_*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "fabric_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
 # functional and scan shift modes
 [[mode]]
 name = "func"
