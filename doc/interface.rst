@@ -105,7 +105,9 @@ Block ports
 
 ``scan_en`` and ``scan_mode`` must be low in functional operation. While ``scan_mode`` is high, every
 SRAM's chip enable and write enable are held low, so the tables keep their contents through scan test,
-and the results of lookups are undefined.
+and the results of lookups are undefined. Drain the pipeline before you raise ``scan_mode``, send keys
+only after it falls, and issue no command while it is high, because the register stores (masks, root
+cuts, default action, occupancy map) would still change while the SRAMs do not.
 In the RTL ``scan_out`` is tied low; scan insertion connects the chains.
 
 Key format
@@ -506,7 +508,7 @@ initialisation token has written the spine, about ten core cycles after ``key_re
 STATUS.core_reset_seen is set on every ``fabric_clk`` edge at which the synchronised core-down
 signal is set, so every core reset sets it, however short, since initialisation always follows.
 Writing one to it has no effect while the core is still down, and a fabric reset clears it. A command pending when
-the core goes down completes with RESULT 0x0000_0003 (error code 3) and leaves HITS unchanged, and
+the core goes down (STATUS.busy still set) completes with RESULT 0x0000_0003 (error code 3) and leaves HITS unchanged, and
 its writes, if any landed, are erased by initialisation. While the core is down a write to CMD gets
 ERROR.
 

@@ -120,7 +120,7 @@ module sortie_pcl_tb;
   logic [255:0] plan_mem [0:2047];
   logic [255:0] cmd_mem [0:4095];
   logic [39:0]  stage_mem [0:16383];
-  logic [319:0] key_mem [0:8191];
+  logic [319:0] key_mem [0:16383];
   logic [159:0] ahb_mem [0:1023];
 
   string test_name;
