@@ -218,9 +218,41 @@ Size
 
 The requirements estimate 20,000 cells per slice and 14,000 at the top, 94,000 in all, with 45
 macros at three subtables. The subtable count ``TUPLE_TABLES`` sets a slice's size, since each
-subtable brings two macros, a CRC lane and a 128-bit compare bank. The count at the first synthesis,
-at two, three and four subtables, is in the run record of that synthesis, and the value chosen is
-the one nearest the required size.
+subtable brings two macros, a CRC lane and a 128-bit compare bank. The first synthesis was run at
+two, three and four subtables (``make cellcount``, recorded in ``runs/cell_count.rst``):
+
+.. list-table:: Standard cells of the first synthesis, before scan, placement and the clock tree
+   :header-rows: 1
+
+   * - Subtables
+     - Slice cells
+     - Top cells
+     - Block cells
+     - Block macros
+   * - 2
+     - 7,598
+     - 19,074
+     - 49,466
+     - 37
+   * - 3
+     - 8,936
+     - 22,492
+     - 58,236
+     - 45
+   * - 4
+     - 10,276
+     - 25,951
+     - 67,055
+     - 53
+
+The design uses three subtables. It gives exactly the 45 macros of the requirement and comes
+nearest to the pair of 94,000 cells and 45 macros, measured as the sum of the two relative
+distances (0.38 against 0.46 at four subtables). Cells and macros pull apart here: the logic of a
+slice came out at less than half of the estimate, and the top is heavier than estimated, since the
+occupancy map (3,072 flops), the staging registers (556) and the four broadcast copies of the
+request (528) hold most of its 5,900 flops. The split is therefore about 9,000 cells a slice and 22,000 at the top, 58,000 in all
+before scan, clock tree and hold repair. Four subtables would add eight macros for 15% more cells,
+and the design is neither padded nor cut to reach a count.
 
 Floorplan
 ---------

@@ -43,3 +43,12 @@ ideal clocks before the clock tree. Area is standard-cell area. Each run has its
      - 0
      -
      - 4,137
+   * - ``pcl_slice_place``
+     - slice
+     - detailed placement
+     - +4.6
+     - 0
+     - -12.8
+     - 835 to 2,308 edges
+     -
+     - 11,627 with macros
