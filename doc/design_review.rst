@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before any design work, by reviewers who had no part
 in it and who worked concrete cases through it. Each finding below was checked against the plan and
 the kit, and the plan carries its fix. The last column names the bench run (``+test=NAME``) or the
-flow run that covers the finding, and the status column says whether it has passed.
+flow run that covers the finding. Every bench run named here passes in the sign-off's bench check,
+and each flow run's outcome is given in its record in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -97,23 +98,25 @@ flow run that covers the finding, and the status column says whether it has pass
        sit on its left edge on M4, and the 14 um left cannot take about 2,000 wires on M3 and M5.
      - Macros stand in columns paired pin edge to pin edge around 15 um escape channels that hold the
        compare banks and range comparators; the outline is derived from that band.
-     - The first slice floorplan and placement with its congestion map and layout picture (runs/);
-       global route with no overflow comes with the first routed slice.
+     - ``runs/slice-floorplan.rst``: seven floorplan runs with their global routes; the seventh
+       (15 um channels and a passage at mid height in each tall column) routes globally with no
+       overflow. Detailed routing is still to come.
    * - B2
      - medium
      - With utilization measured as standard cells over the area outside macros, 20,000 cells reach
        only 12% to 39% in any outline that holds the macros.
      - Utilization is standard cells, taps and macros over the core, as the sign-off reports it for
        one level. The slice core is about twice its macro and cell area.
-     - The project's utilization script on the first placed slice, with its derivation in the
-       specification.
+     - ``scripts/check_floorplan.tcl`` on the placed slice: 50.0% at the start and 50.6% placed; the
+       derivation is in the specification.
    * - B3
      - medium
      - Unit by unit the top needs 17,000 to 19,000 cells, 9,000 to 11,000 of them in the occupancy
        map, and a slice 11,000 to 15,000 before hold buffers, so the planned split does not hold.
      - Cells are counted at the first synthesis at two, three and four subtables, ``TUPLE_TABLES`` is
        set nearest the required size, and the split is corrected from the count.
-     - The cell count table of the first synthesis in runs/, and the choice in the specification.
+     - ``runs/cell_count.rst`` (58,135 cells at three subtables) and the choice in the
+       specification.
    * - B4
      - medium
      - With 5% derates a slice at 80 ps leaves about 58 ps of nominal spread, and two such slices give

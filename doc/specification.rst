@@ -231,18 +231,18 @@ two, three and four subtables (``make cellcount``, recorded in ``runs/cell_count
      - Block macros
    * - 2
      - 7,598
-     - 19,074
-     - 49,466
+     - 18,993
+     - 49,385
      - 37
    * - 3
      - 8,936
-     - 22,492
-     - 58,236
+     - 22,391
+     - 58,135
      - 45
    * - 4
      - 10,276
-     - 25,951
-     - 67,055
+     - 25,932
+     - 67,036
      - 53
 
 The design uses three subtables. It gives exactly the 45 macros of the requirement and comes
@@ -250,7 +250,7 @@ nearest to the pair of 94,000 cells and 45 macros, measured as the sum of the tw
 distances (0.38 against 0.46 at four subtables). Cells and macros pull apart here: the logic of a
 slice came out at less than half of the estimate, and the top is heavier than estimated, since the
 occupancy map (3,072 flops), the staging registers (556) and the four broadcast copies of the
-request (528) hold most of its 5,900 flops. The split is therefore about 9,000 cells a slice and 22,000 at the top, 58,000 in all
+request (528) hold most of its 5,900 flops. The split is therefore about 9,000 cells a slice and 22,400 at the top, 58,100 in all
 before scan, clock tree and hold repair. Four subtables would add eight macros for 15% more cells,
 and the design is neither padded nor cut to reach a count.
 
@@ -266,45 +266,59 @@ Slice outline
 ~~~~~~~~~~~~~
 
 Utilization is standard cells, taps and macros over the core area, for one level. A slice starts at
-50%, so its core is about twice its macro and cell area.
+50%, so its core is about twice its macro and cell area. ``flow/floorplan.tcl`` derives the outline
+from the synthesized netlist each time it runs; the figures below are those of the slice floorplan
+run recorded in ``runs/slice-floorplan.rst``.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Area (um2)
-   * - six ``fakeram_256x128``, 16.72 x 84.0 um each
-     - 8,427
-   * - three ``fakeram7_256x34``, 8.93 x 42.0 um each
-     - 1,125
-   * - one ``fakeram_256x64``, 16.72 x 42.0 um
-     - 702
-   * - macros
-     - 10,254
-   * - standard cells (20,000 at about 0.15 um2)
-     - about 3,000
+     - Value
+   * - six ``fakeram_256x128`` (16.72 x 84.0 um), three ``fakeram7_256x34`` (8.93 x 42.0 um), one
+       ``fakeram_256x64`` (16.72 x 42.0 um)
+     - 10,254 um2
+   * - standard cells of the synthesized slice
+     - 1,107 um2
+   * - taps, one every 25 um of row and an endcap at each end
+     - about 130 um2
    * - core at 50%
-     - about 26,500
+     - 22,990 um2
+   * - macro band, three pairs of 16.72 um columns around 15 um channels
+     - 145.32 x 130.32 um
+   * - core, band plus 10.08 um south and 12.96 um north, on the 2.16 um row grid
+     - 149.90 x 153.36 um
+   * - die, core and 1.08 um all round
+     - 152.064 x 155.520 um
 
 Every kit macro has all of its signal pins on its left edge on M4, and a slice routes no layer above
 M5. So a slice's macros stand in columns paired pin edge to pin edge, an MY macro beside an R0 macro,
-around an escape channel of about 15 um. A column is a tuple key macro over its 256x34 word macro
-(126 um tall), or a leaf macro, with the node macro over one leaf. A pair is
-16.72 + 15 + 16.72 = 48.4 um wide, and three pairs with their gaps take about 150 um along the
-slice's outer edge. Each channel holds the logic that reduces its macros' pins (a compare bank, the
-range comparators) before the wires turn toward the spine. The remaining strip along the spine edge
-holds the CRC lanes, the root cut, the select and the ports. A core 145 um tall fits the 126 um
-columns with room for the rails and the tap rows, and 26,500 um2 over 145 um gives a width of about
-185 um.
+around an escape channel of 15 um. A column is a tuple key macro over its 256x34 word macro, or a
+leaf macro, with the node macro over the first leaf. The band of three pairs lies along the slice's
+outer edge. Each channel holds the logic that reduces its macros' pins (a compare bank, the range
+comparators) before the wires turn toward the spine.
+
+A wire can cross a column only where no macro stands, because M1 to M4 are blocked over the macros
+and M5 runs north and south. The two macros of a tall column therefore stand 4.32 um apart, which
+gives nets between neighbouring channels a passage at mid height, and the margins north and south of
+the band carry the wires that turn toward the east edge. The slice has about 9,000 cells rather than
+the 20,000 of the first estimate, so the logic strip along the spine edge narrows to 4.6 um and most
+of the logic sits in the channels and margins. Signal pins stand on the east edge only where wires
+can turn west: above the east leaf column and in the south margin, with ``core_clk`` alone at the
+middle of the edge. Global routing of this floorplan leaves no overflow on M2 to M5.
 
 Die outline
 ~~~~~~~~~~~
 
-Two slices stack in each half with a channel of at most 12 um, so the die is about 2 x 145 + 12 =
-302 um tall. At 1.5:1 it is about 455 um wide, which leaves a spine of 455 - 2 x 185 = 85 um. In the
-spine the four action macros (33.25 x 84 um) stand in two columns with their pin edges facing a
-middle channel of about 18 um that holds the word select and the result registers. The merge and the
-intake sit at mid-height, the AHB logic north and the clock entry south.
+Two slices stack in each half with a channel of at most 12 um, and the die is 1.5 times as wide as
+it is tall. So the height follows from the slice (2 x 155.52 um, a 10.8 um channel that takes the
+146 key pins at two tracks apart on M4 and M6, and a 2.16 um inset at top and bottom), and the width
+is 1.5 times that. The spine is what the slices leave, about 180 um, against the plan's first
+estimate of 85 um, because the slice came out narrower than the estimate. In the spine the four
+action macros (33.25 x 84 um) stand in two columns with their pin edges facing a middle channel of
+18 um that holds the word select and the result registers. The hit bitmap sits at mid-height in the
+west column's gap, by the merge and the intake; the AHB logic is north and the clock entry south.
+The placed figures are in the top placement records in ``runs/``.
 
 Pins
 ~~~~
@@ -331,14 +345,14 @@ Pins
    * - top
      - north, over the spine
      - M5 or M7
-     - ``ahb_*``, ``fabric_clk`` (86)
+     - ``ahb_*``, ``fabric_clk`` (88)
    * - top
      - south, over the spine
      - M5 or M7
-     - ``core_clk`` at the center, ``core_rst_n``, ``scan_*`` (75)
+     - ``core_clk`` at the center, ``core_rst_n``, ``scan_*`` (76)
 
-A slice edge of 145 um holds about 3,000 M4 tracks at a 48 nm pitch, so 566 pins fit with four
-tracks between neighbours.
+The slice's 565 signal pins stand in two groups on its 155.5 um east edge, which holds about 3,200 M4
+tracks at a 48 nm pitch. The clocks enter on M7 at the middle of their edges.
 
 Timing budgets
 --------------
@@ -367,8 +381,21 @@ setup on ``fabric_clk``. Port budgets count from the mean clock arrival at the r
      - 1,175 ps of the 2.5 ns cycle
 
 The SRAMs give read data 218 ps after the clock (240 ps derated) and need 50 ps of setup and hold.
-The slice budgets follow from the spine registers on either side of the slice and are written in
-the slice constraints with their derivation.
+
+.. list-table:: Slice ports, from the spine registers on either side
+   :header-rows: 1
+
+   * - Ports
+     - Outside the slice
+     - Left inside
+   * - ``req_*``, ``upd_data``, ``core_rst_n``, ``scan_in`` in
+     - 380 ps: the spine's edge-1 register and up to about 150 um of buffered wire
+     - 535 ps, enough for ``upd_data`` to reach the furthest SRAM
+   * - ``rsp_*``, ``scan_out`` out
+     - 560 ps: the spine wire and the four-way merge ahead of the edge-9 register
+     - 355 ps for the response register and its wire
+
+Loads on slice outputs are 10 fF and every slice input is driven by a ``BUFx4_ASAP7_75t_R``.
 
 Clock tree
 ----------

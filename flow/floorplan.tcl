@@ -32,9 +32,7 @@ foreach inst [$block getInsts] {
 
 switch $level {
   pcl_slice {
-    # Columns of the slice band, west to east. A tuple column is the key macro over its word macro,
-    # the first leaf column carries the node macro, and the other two leaf columns are 84 um tall.
-    # Each entry is a list of {instance height} from the bottom of the band up.
+    # find the slice's macros by instance and master name
     proc slice_macro {pattern master} {
       set found {}
       foreach inst [[ord::get_db_block] getInsts] {
@@ -51,6 +49,10 @@ switch $level {
     if {[llength $tuple_keys] != [llength $tuple_words] || [llength $leaves] != 3 || [llength $node] != 1} {
       error "slice macros not as planned: [llength $tuple_keys] keys, [llength $tuple_words] words, [llength $leaves] leaves, [llength $node] nodes"
     }
+
+    # List the columns of the band from west to east, each from the bottom up. A tuple column is
+    # the key macro over its word macro, the first leaf column carries the node macro, and the two
+    # other leaf columns stand alone at 84 um, next to the logic strip.
     set columns {}
     foreach key $tuple_keys word $tuple_words {
       lappend columns [list $word $key]
@@ -63,11 +65,17 @@ switch $level {
     # pins face east, the east column stays R0 with its pins facing west, and the escape channel lies
     # between them. Pairs stand back to back. A column left without a partner is mirrored and faces
     # the logic strip across a channel of its own.
-    set channel_width 13.0
+    set channel_width 15.0
+    #
+    # A wire can cross a column only where no macro stands, so the two macros of a tall column are
+    # kept 4.32 um apart. The gaps give nets between neighbouring channels a passage at mid height,
+    # near the word macros' tops and the first leaf's top, where the router finds it; without them
+    # such nets ran over the macros.
+    set stack_gap 4.32
     set column_width 0.0
     set band_height 0.0
     foreach column $columns {
-      set height 0.0
+      set height [expr {([llength $column] - 1) * $stack_gap}]
       foreach inst $column {
         set master [$inst getMaster]
         set column_width [expr {max($column_width, [$master getWidth] / double($dbu))}]
@@ -81,14 +89,14 @@ switch $level {
       set band_width [expr {$band_width - $column_width}]
     }
 
-    # The margins north and south of the band carry every wire that turns from a channel toward the
-    # spine, because M1 to M4 are blocked over the macros and M5 runs north and south. About 600
-    # nets cross the tall east column of the middle pair, and M2 and M4 give about 30 usable tracks
-    # a micron there after the cells' own wiring, so the margins take 27 um together. The hash lanes
-    # and the pins sit north, above the short leaf columns, so the north margin takes the larger
-    # share.
-    set south_margin 12.96
-    set north_margin 19.44
+    # The margins north and south of the band, with the gap in each tall column, carry every wire
+    # that crosses a column, because M1 to M4 are blocked over the macros and M5 runs north and
+    # south. About 600 nets cross the east column of the middle pair, and M2 and M4 give about 30
+    # usable tracks a micron there after the cells' own wiring, so margins and gap take 27 um
+    # together. The hash lanes and the pins sit north, above the short leaf columns, so the north
+    # margin takes the larger share.
+    set south_margin 10.08
+    set north_margin 12.96
 
     # Size the core for the starting utilization of cells, taps and macros. A row gets a tap every
     # 25 um and an endcap at each end.
@@ -152,7 +160,7 @@ foreach column $columns {
     # is left between two pairs, where cells could reach nothing but the margin.
     set left [expr {$west ? $x : $x + $column_width - $width}]
     place_macro -macro_name [$inst getName] -location [list $left $y] -orientation $orientation
-    set y [expr {$y + $height}]
+    set y [expr {$y + $height + $stack_gap}]
   }
   set x [expr {$x + $column_width}]
   if {$west} {

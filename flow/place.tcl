@@ -1,13 +1,17 @@
 # Placement repair and legalization
 
 source flow/setup.tcl
-open_stage $build_dir/global_place.odb
+open_stage $build_dir/stitch.odb
 apply_padding
 estimate_parasitics -placement
 
-# Repair slew, capacitance and fanout with LVT and RVT only.
+# Repair slew, capacitance and fanout with LVT and RVT only. The functional constraints hold the
+# scan enable and mode at 0, and repair_design leaves a constant net alone, so it would leave scan_en
+# driving every scan flop without a buffer. Both are set free while the design rules are repaired.
 set_dont_use *_ASAP7_75t_SL
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Repair setup, with SLVT allowed where a path still fails.
 unset_dont_use *_ASAP7_75t_SL

@@ -1,7 +1,22 @@
 # Scan flop swap
 
 source flow/setup.tcl
-open_stage $build_dir/power.odb
+
+# The slice swaps after its power grid, the top after its own.
+switch $level {
+  pcl_slice {
+    set start_db $build_dir/power.odb
+    set scan_db $build_dir/scan.odb
+  }
+  sortie_pcl {
+    set start_db $build_dir/2_pdn.odb
+    set scan_db $build_dir/2_scan.odb
+  }
+  default {
+    error "no scan settings for level $level"
+  }
+}
+read_db $start_db
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -42,4 +57,4 @@ foreach inst [$block getInsts] {
 }
 connect_supplies
 
-write_db $build_dir/scan.odb
+write_db $scan_db

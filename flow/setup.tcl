@@ -37,12 +37,12 @@ set macro_lefs [lmap macro $macro_names {string cat $platform_dir/lef/$macro.lef
 # gates, which stay as the RTL placed them.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}
 
-# Read every threshold flavour at the slow and fast corners. The SRAM views are typical only and
-# serve both corners.
+# Read every threshold flavour at the slow and fast corners. The SRAM views are typical only, so
+# each is read for both corners.
 proc read_libraries {} {
   global lib_dir macro_names
-  # The kit's views carry timing groups on output pins, and the fast RVT view has arcs that the slow
-  # one lacks. The SRAM views are read once for each corner.
+  # Silence what the kit's views always give: timing groups on output pins, arcs that the fast RVT
+  # view has and the slow one lacks, and the second reading of each SRAM view.
   suppress_message STA 1212
   suppress_message STA 1111
   suppress_message STA 1140

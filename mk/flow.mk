@@ -39,7 +39,8 @@ $(eval $(call stage_rules,pcl_slice,pins,$(BUILD)/pcl_slice/floorplan.odb))
 $(eval $(call stage_rules,pcl_slice,power,$(BUILD)/pcl_slice/pins.odb))
 $(eval $(call stage_rules,pcl_slice,scan,$(BUILD)/pcl_slice/power.odb))
 $(eval $(call stage_rules,pcl_slice,global_place,$(BUILD)/pcl_slice/scan.odb))
-$(eval $(call stage_rules,pcl_slice,place,$(BUILD)/pcl_slice/global_place.odb))
+$(eval $(call stage_rules,pcl_slice,stitch,$(BUILD)/pcl_slice/global_place.odb))
+$(eval $(call stage_rules,pcl_slice,place,$(BUILD)/pcl_slice/stitch.odb))
 
 # floorplan and scan settings held to the placed slice
 check-slice: $(BUILD)/pcl_slice/place.odb
@@ -75,5 +76,6 @@ endef
 $(foreach tables,$(COUNT_TABLES),$(eval $(call count_rules,$(tables))))
 
 cellcount: $(foreach tables,$(COUNT_TABLES),$(foreach level,$(LEVELS),$(BUILD)/cellcount/$(tables)/$(level)/synth.cells.rpt))
-	@tclsh scripts/cell_count.tcl $(BUILD)/cellcount $(COUNT_TABLES) > runs/cell_count.rst
+	@tclsh scripts/cell_count.tcl $(BUILD)/cellcount $(COUNT_TABLES) > $(BUILD)/cellcount/cell_count.rst
+	@mv $(BUILD)/cellcount/cell_count.rst runs/cell_count.rst
 	@cat runs/cell_count.rst

@@ -5,15 +5,11 @@ VIEWS_DIR := $(BUILD)/slice_views
 TOP_NETLIST ?= $(TOP_DIR)/synth.v
 TOP_OPENROAD := openroad -no_init -exit
 
-# The views come from the newest slice database, which the script refuses unless it is placed. They
-# depend on a stamp of its contents, so that asking for the views never reruns the slice flow.
-SLICE_ODB ?= $(shell ls -t $(BUILD)/pcl_slice/*.odb 2>/dev/null | head -n 1)
-ifneq ($(SLICE_ODB),)
+# The views come from the stitched and placed slice, which the script refuses unless it is placed.
+# They depend on a stamp of its contents, so that they are written again only when it changes.
+SLICE_ODB ?= $(BUILD)/pcl_slice/place.odb
 $(eval $(call content_stamp,$(VIEWS_DIR)/slice.sum,$(SLICE_ODB)))
-else
-$(VIEWS_DIR)/slice.sum: FORCE
-	@echo "no slice database in $(BUILD)/pcl_slice"; exit 1
-endif
+$(VIEWS_DIR)/slice.sum: $(SLICE_ODB)
 SLICE_VIEWS := $(VIEWS_DIR)/pcl_slice.lef $(VIEWS_DIR)/pcl_slice_slow.lib $(VIEWS_DIR)/pcl_slice_fast.lib
 
 .PHONY: slice-views top-floorplan top-pdn top-place top-picture
@@ -48,7 +44,18 @@ $(TOP_DIR)/$(2): flow/top_$(1).tcl flow/setup.tcl constraints/sortie_pcl.func.sd
 endef
 $(eval $(call top_stage_rules,floorplan,2_floorplan.odb,$(TOP_NETLIST) $(SLICE_VIEWS)))
 $(eval $(call top_stage_rules,pdn,2_pdn.odb,$(TOP_DIR)/2_floorplan.odb))
-$(eval $(call top_stage_rules,place,3_place.odb,$(TOP_DIR)/2_pdn.odb $(SLICE_VIEWS)))
+$(eval $(call top_stage_rules,global_place,3_global_place.odb,$(TOP_DIR)/2_scan.odb $(SLICE_VIEWS)))
+$(eval $(call top_stage_rules,place,3_place.odb,$(TOP_DIR)/3_stitch.odb $(SLICE_VIEWS)))
+
+# the scan swap and the chains, with the slice's own scripts
+define top_shared_stage_rules
+$(TOP_DIR)/$(2): flow/$(1).tcl flow/setup.tcl $(3)
+	@echo "top $(1)"
+	@LEVEL=sortie_pcl THREADS=$(THREADS) $(TOP_OPENROAD) flow/$(1).tcl > $(TOP_DIR)/$(1).log 2>&1 \
+	  || { tail -n 30 $(TOP_DIR)/$(1).log; exit 1; }
+endef
+$(eval $(call top_shared_stage_rules,scan,2_scan.odb,$(TOP_DIR)/2_pdn.odb))
+$(eval $(call top_shared_stage_rules,stitch,3_stitch.odb,$(TOP_DIR)/3_global_place.odb))
 
 # Picture of the placed top, 1,000 pixels across: the macros, the pins on M4 and M6 and a map of the
 # cell density, since single cells are too small to draw at this scale. The power grid is left out.

@@ -38,10 +38,11 @@ The worst setup path at SS starts at the ``core_rst_n`` input (380 ps of input b
 to every reset flop; the next are the tuple hit flags and the range-match flags. Hold at FF fails by
 up to 12.8 ps on SRAM input pins with ideal clocks; hold repair belongs after the clock tree.
 
-Open
-----
+Outcome
+-------
 
-- Global routing of this placement overflows (``scripts/congestion.tcl``). Two runs on successive
-  placements left 835 and 2,308 overflowing edges. Review finding B1 stays open until a placement
-  routes globally with no overflow.
-- The scan chains are not stitched in this run; each scan input loops to its own flop.
+Global routing of this placement overflowed (``scripts/congestion.tcl``: 2,308 edges, run 6 of
+``slice-floorplan.rst``). The floorplan was reshaped after it: 15 um channels, a 4.32 um passage
+at mid height in each tall column and pins only where wires can turn west. That placement (run 7)
+routes globally with no overflow and places at +1.7 ps, so review finding B1 is met at global
+route. The scan chains were not stitched in this run; each scan input looped to its own flop.

@@ -2,7 +2,10 @@ Runs
 ====
 
 One row per run that decided something. WNS and TNS are setup at SS and hold is at FF, in ps, with
-ideal clocks before the clock tree. Area is standard-cell area. Each run has its own record.
+ideal clocks before the clock tree. Area is standard-cell area. Overflow is the global router's
+count on the placed design (the slice's floorplan runs 1 to 3 give its total overflow, the later ones
+the overflowing edges of its report, which agree within a few per cent). Each run has its own
+record; the slice's floorplan runs share ``slice-floorplan``.
 
 .. list-table::
    :header-rows: 1
@@ -49,6 +52,96 @@ ideal clocks before the clock tree. Area is standard-cell area. Each run has its
      - +4.6
      - 0
      - -12.8
-     - 835 to 2,308 edges
+     - 2,308 edges
      -
      - 11,627 with macros
+   * - ``slice-gate-scan-inputs``
+     - slice
+     - global placement, gate failed
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``slice-crc-depth``
+     - slice
+     - detailed placement, global route
+     - -91.7
+     - -1,975
+     - -12.9
+     - 1,333
+     -
+     - 11,805 with macros
+   * - ``slice-floorplan`` run 2
+     - slice
+     - detailed placement, global route
+     - +5.4
+     - 0
+     - -11.4
+     - 2,556
+     -
+     - 11,648 with macros
+   * - ``slice-floorplan`` run 3
+     - slice
+     - detailed placement, global route
+     - -0.2
+     - -0.2
+     - -11.0
+     - 15,597
+     -
+     - 11,651 with macros
+   * - ``slice-floorplan`` run 4
+     - slice
+     - detailed placement, global route
+     - +2.5
+     - 0
+     - -13.0
+     - 456
+     -
+     - 11,645 with macros
+   * - ``slice-floorplan`` run 5
+     - slice
+     - detailed placement, global route
+     - +2.7
+     - 0
+     - -13.0
+     - 835
+     -
+     - 11,629 with macros
+   * - ``slice-floorplan`` run 7
+     - slice
+     - detailed placement, global route
+     - +1.7
+     - 0
+     - -10.5
+     - 0
+     -
+     - 11,637 with macros
+   * - ``slice-floorplan-check``
+     - slice
+     - floorplan check on a bad input
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``cell_count``
+     - both
+     - synthesis at two, three and four subtables
+     -
+     -
+     -
+     -
+     -
+     - 58,135 cells at three
+   * - ``sortie-synth-black-box``
+     - top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 22,391 cells, 5 macros

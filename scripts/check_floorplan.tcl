@@ -193,8 +193,24 @@ if {$clock_offset > 0.1} {
   pass "$signal_pins signal pins on the east edge on M4, core_clk at its middle"
 }
 
-# scan: every flop a scan flop with its enable on scan_en
+# scan: every flop a scan flop with its enable on scan_en, straight or through the buffers that
+# placement repair puts in
 set scan_enable [[$block findBTerm scan_en] getNet]
+set enable_nets [dict create [$scan_enable getName] 1]
+set frontier [list $scan_enable]
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && ![dict exists $enable_nets [$output getName]]} {
+      dict set enable_nets [$output getName] 1
+      lappend frontier $output
+    }
+  }
+}
 set plain 0
 set loose 0
 set scan 0
@@ -204,7 +220,8 @@ foreach inst $cells {
     incr plain
   } elseif {[string match SDFH* $name]} {
     incr scan
-    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL" || ![dict exists $enable_nets [$net getName]]} {
       incr loose
     }
   }

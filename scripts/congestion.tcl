@@ -5,13 +5,19 @@ open_stage $build_dir/place.odb
 
 # route as the router will, with the kit's 25% reserve on every layer
 set_global_routing_layer_adjustment $signal_layers 0.25
+
+# The router writes its report only when edges overflow, so remove an old one first.
 set report $build_dir/congestion.rpt
-global_route -allow_congestion -congestion_report_file $report
+file delete $report
+global_route -allow_congestion -verbose -congestion_report_file $report
 
 # Count the overflowing edges by 10 um square of the slice, so that the map shows where they lie.
-set channel [open $report]
-set text [read $channel]
-close $channel
+set text ""
+if {[file exists $report]} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+}
 set edges 0
 set squares [dict create]
 foreach {match x y} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\)} $text] {

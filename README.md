@@ -14,7 +14,24 @@ runs of the layout come next.
 
 ## Targets and results
 
-STATUS_TABLE
+Figures at placement use estimated wires and ideal clocks; nothing is routed yet. A figure names
+the run that gave it, and each run record in `runs/` gives the commit.
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| Core clock at SS, 0.63 V, 100 C | 943 ps | slice placed WNS TOP_SLICE_WNS; top placed WNS TOP_TOP_WNS | SLICE_RUN; TOP_RUN |
+| Lookup rate | at least 1,060 M/s | 1,060.4 M/s | `signoff --only bench`, `+test=workload` |
+| Key to result | at most 14 cycles | 11 cycles | same |
+| Cells as placed | about 94,000 | 58,135 at synthesis (8,936 a slice, 22,391 at the top) | `runs/cell_count.rst` |
+| SRAM macros | 45 | 45 | same |
+| Slice starting utilization | 50% | SLICE_UTIL | `make check-slice` |
+| SLVT share | at most 25% of cells | SLVT_SHARE | placement reports |
+| Clock insertion | 595 ps block, 350 ps slice | not built yet | |
+| Clock skew | 80 ps slice, 100 ps block | not built yet | |
+| Static IR drop | 1% slice, 2% top | not analysed yet | |
+| Manufacturability counts | all zero | not routed yet | |
+| Line and branch coverage | at least 90% | 100% and 100% | `signoff --only coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100% and 75% | `signoff --only mutants` |
 
 ## Using the repository
 
