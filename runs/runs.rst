@@ -145,3 +145,12 @@ record; the slice's floorplan runs share ``slice-floorplan``.
      -
      -
      - 22,391 cells, 5 macros
+   * - ``sortie_pcl_place_make``
+     - top
+     - detailed placement, stitched chains
+     - +71.7
+     - 0
+     - -13.1
+     -
+     -
+     - 110,493 with slices and macros

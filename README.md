@@ -19,13 +19,13 @@ the run that gave it, and each run record in `runs/` gives the commit.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C | 943 ps | slice placed WNS TOP_SLICE_WNS; top placed WNS TOP_TOP_WNS | SLICE_RUN; TOP_RUN |
+| Core clock at SS, 0.63 V, 100 C | 943 ps | slice placed WNS +1.7 ps, top placed WNS +71.7 ps, TNS 0 at both | `runs/slice-floorplan.rst` (run 7), `runs/sortie_pcl_place_make.rst` |
 | Lookup rate | at least 1,060 M/s | 1,060.4 M/s | `signoff --only bench`, `+test=workload` |
 | Key to result | at most 14 cycles | 11 cycles | same |
 | Cells as placed | about 94,000 | 58,135 at synthesis (8,936 a slice, 22,391 at the top) | `runs/cell_count.rst` |
 | SRAM macros | 45 | 45 | same |
-| Slice starting utilization | 50% | SLICE_UTIL | `make check-slice` |
-| SLVT share | at most 25% of cells | SLVT_SHARE | placement reports |
+| Slice starting utilization | 50% | 50.0% at the start, 50.6% placed | `make check-slice`, `runs/slice-floorplan.rst` |
+| SLVT share | at most 25% of cells | slice 3 of 9,800 cells (0.03%); the top is not counted yet | `runs/slice-floorplan.rst` |
 | Clock insertion | 595 ps block, 350 ps slice | not built yet | |
 | Clock skew | 80 ps slice, 100 ps block | not built yet | |
 | Static IR drop | 1% slice, 2% top | not analysed yet | |
