@@ -259,12 +259,14 @@ proc tied_output {bterm} {
 # Rewire each chain: the scan input feeds the first flop, each flop's QN the next flop's SI, and
 # the last flop's QN takes the place of the tie cell behind the scan output.
 set chain_inputs [dict create]
+set old_nets {}
 dict for {index chain} $chains {
   set net [buffer_input [$block findBTerm "scan_in\[$index\]"] $index]
   dict set chain_inputs $index $net
   foreach flop $chain {
     set inst [lindex $flop 0]
     set scan_input [$inst findITerm SI]
+    lappend old_nets [[$scan_input getNet] getName]
     $scan_input disconnect
     $scan_input connect $net
     set net [[$inst findITerm QN] getNet]
@@ -283,6 +285,24 @@ dict for {index chain} $chains {
     odb::dbNet_destroy $tie_net
   }
 }
+
+# Timing-driven global placement buffers some flop outputs, and a buffer that fed only its own
+# flop's scan input now drives nothing. Remove such buffers, and any that fed only them.
+set removed 0
+while {[llength $old_nets]} {
+  set net [$block findNet [lindex $old_nets 0]]
+  set old_nets [lrange $old_nets 1 end]
+  if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 1} continue
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set buffer [$driver getInst]
+  set input_net [[lindex [signal_inputs $buffer] 0] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  lappend old_nets [$input_net getName]
+  incr removed
+}
+puts "removed $removed buffers left without a load"
 
 # Trace every chain from its scan input through the SI pins to its scan output, and check that
 # each flop lies on exactly one chain.

@@ -154,3 +154,39 @@ record; the slice's floorplan runs share ``slice-floorplan``.
      -
      -
      - 110,493 with slices and macros
+   * - ``slice-scan-chain-ends``, serpentine cut
+     - slice
+     - detailed placement
+     - -1.1
+     - -1.1
+     - -12.4
+     -
+     -
+     - 11,630 with macros
+   * - ``slice-scan-chain-ends``, ends near the pins
+     - slice
+     - detailed placement
+     - +4.6
+     - 0
+     - -12.4
+     -
+     -
+     - 11,630 with macros
+   * - ``scan-chains-placed``
+     - slice
+     - detailed placement, shift simulation
+     - +1.7
+     - 0
+     - -10.5
+     -
+     -
+     - 1,276 (11,654 with macros)
+   * - ``scan-chains-placed``
+     - top
+     - detailed placement, shift simulation
+     - +71.7
+     - 0
+     - -13.1
+     -
+     -
+     - 4,262

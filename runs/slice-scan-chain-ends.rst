@@ -59,5 +59,6 @@ to pin and estimated as Manhattan length, is 5,916 um.
      - 9,763
      - 9,757
 
-All figures are from placement with estimated wires and ideal clocks. The hold misses in every
-column are SRAM address and enable pins, left to hold repair after the clock tree.
+All figures are from placement with estimated wires and ideal clocks, on the floorplan of
+``pcl_slice_place`` and before the scan enable got its buffer tree. The hold misses in every column
+are SRAM address and enable pins, left to hold repair after the clock tree.
