@@ -7,6 +7,7 @@
     "rtl/pcl_cdc_handshake.sv",
     "rtl/pcl_clock_gate.sv",
     "rtl/pcl_crc_lane.sv",
+    "rtl/pcl_cut_index.sv",
     "rtl/pcl_hit_bitmap.sv",
     "rtl/pcl_intake.sv",
     "rtl/pcl_leaf_stage.sv",
@@ -69,7 +70,10 @@
       "+test=ahb_errors",
       "+test=review_ops",
       "+test=review_limits",
-      "+test=match_logic"
+      "+test=match_logic",
+      "+test=hit_clear",
+      "+test=fabric_command",
+      "+test=port_range"
     ]
   },
   "spec": "doc/specification.rst",

@@ -5,6 +5,7 @@
     "rtl/pcl_sync.sv",
     "rtl/pcl_clock_gate.sv",
     "rtl/pcl_crc_lane.sv",
+    "rtl/pcl_cut_index.sv",
     "rtl/pcl_sram_256x128.sv",
     "rtl/pcl_sram_256x34.sv",
     "rtl/pcl_sram_256x64.sv",

@@ -398,7 +398,8 @@ Commands
 
 A write to CMD sets STATUS.busy on the next edge. When the command has taken effect, RESULT is
 updated and busy clears. Poll STATUS until busy is low before you read RESULT or HITS or write the
-staging registers again. Each command that writes a table entry takes exactly one update slot.
+staging registers again. Each command that writes a table entry takes exactly one update slot, and
+HIT_READ_CLEAR takes two adjacent slots.
 
 .. list-table::
    :header-rows: 1
@@ -449,7 +450,13 @@ staging registers again. Each command that writes a table entry takes exactly on
    * - 0xA
      - HIT_READ_CLEAR
      - row[5:0]
-     - returns the hit-bitmap row in HITS_LO and HITS_HI and clears it, in one slot
+     - returns the hit-bitmap row in HITS_LO and HITS_HI and clears it, in two adjacent slots
+
+INSERT is only for rules that are exact under MASK, which means that a key matches the rule exactly
+when it equals KEY under MASK. A mask can only keep or drop a port as a whole, so a rule with a port
+range would land in a subtable with that port disabled and match every port. Write port-range rules
+with LEAF_WRITE, and use LEAF_WRITE for every rewrite of a bucket, including the rewrite that deletes
+a tree rule.
 
 Any other opcode, and a subtable number of ``TUPLE_TABLES`` or more for TUPLE_WRITE, TUPLE_DELETE or
 MASK_WRITE, crosses to the core like any command and completes there with error code 1 and no slot.
@@ -484,8 +491,11 @@ low. It changes each store at the stage where lookups read it. So:
 
 - A key accepted before the slot sees the old entry and one accepted after it sees the new one. This
   holds for tuple rows, leaves, nodes, masks, root cuts, actions and the default action.
-- A read-and-clear returns every hit of keys accepted before its slot, and the hits of keys accepted
-  after it stay in the row for the next read, so each hit is reported exactly once.
+- A read-and-clear takes two adjacent slots. The first reads the row, and the second writes zeros to
+  it one cycle later. The read returns every hit of keys accepted before the first slot, no key is
+  accepted between the two, and the hits of keys accepted after the second stay in the row for the
+  next read, so each hit is reported exactly once. The hit bitmap's register file is never read and
+  written at the same row on the same edge.
 - A mask can change only while its subtable is empty, so lookups in flight are not affected.
 - Commands are taken one at a time. While one is pending, new commands and staging writes get ERROR.
 
@@ -516,9 +526,11 @@ ERROR.
 A transfer whose address phase is on the first edge at which it is sampled high is taken. A fabric
 reset clears STATUS.busy, RESULT, HITS, CMD and the error response, and leaves the tables and the
 lookup path running. A command that was pending at the fabric reset is either carried out in full by
-the core or not at all, and its result is lost. A command written after the fabric reset is taken at
-once and is sent to the core only when the core has finished the earlier one. CMD reads zero after a
-fabric reset.
+the core or not at all, and its result is lost, so a read-and-clear that the core still carries out
+loses the hits that it read. A command written after the fabric reset is taken at once, and its staging writes may
+start with the first transfer after the reset without changing the earlier command. The core carries
+out the new command only after it has finished the earlier one, so STATUS.busy, RESULT and HITS belong
+to the new command. CMD reads zero after a fabric reset.
 
 Slice partition
 ---------------

@@ -160,9 +160,15 @@ change in a subtable that holds entries.
 A tree rule must stand in every leaf that its fields cover under the cuts, so a rule that spans
 several leaves takes one bucket write and one slot per leaf. The 256x128, 256x256 and 256x64 macros
 have no write mask, so software keeps a shadow copy and writes a whole bucket, a whole action row of
-four actions, or a whole node. A hit-bitmap row is read and cleared by one token, which reads the row
-on the read port while it writes zeros on the write port, so no hit is lost between the read and the
-clear.
+four actions, or a whole node.
+
+A hit-bitmap read-and-clear takes two adjacent slots, and ``key_ready`` is low in both. The first
+token reads the row on the register file's read port at its edge 10, and the second writes zeros to
+the row on the write port at its own edge 10, one cycle later. The kit does not say what the register
+file returns when one row is read and written on the same edge, so the read and the clear never share
+an edge. No key is accepted between the two slots, so no hit can be set between the read and the
+clear. The update engine captures the row at the clear's edge 10, one edge after the read, and the
+command is done from that edge on.
 
 Clock domains, crossings and resets
 -----------------------------------
@@ -212,6 +218,21 @@ the first cycle after. The tables and the lookup path keep running. A command in
 carried out in full by the core or not at all, and its result is lost. After the reset the fabric
 waits for the synchronized acknowledge to fall before it raises a new request, so no stale
 acknowledge is taken for a new command.
+
+The reset drops the fabric's request, which then stays low for at least three ``fabric_clk`` cycles,
+because a new CMD write sets busy two edges after the reset at the earliest and the request follows
+one edge later. The core sees that low level, and it acknowledges a command only if the request
+stayed high from capture to completion. So a command that the core had already captured runs to
+the end without an acknowledge, and the new request waits until the engine is idle again, when it
+is captured as a command of its own.
+
+The engine captures the staged registers at the edge at which it takes the request. The last capture
+of a withdrawn command therefore comes at most three ``core_clk`` edges after the dropped request
+reaches the synchronizer, 3.8 ns after the reset edge with the crossing bound of 943 ps. The first
+staging write after the reset lands two ``fabric_clk`` edges after it, at 5 ns, and the staging
+registers are not reset, so a command in flight never sees a mixture of old and new or cleared bits.
+This margin holds only while two ``fabric_clk`` cycles are longer than the crossing bound and three
+``core_clk`` cycles together.
 
 Size
 ----

@@ -87,7 +87,7 @@ def staged(key=0, rule=0, mask=0, data=0):
 model = Classifier()
 exact = make_mask(32, 32, vni=True, sport=True, dport=True, proto=True)
 result, slot, _ = model.execute(CMD_MASK_WRITE | (1 << 4), staged(mask=exact))
-check("mask write done", (result, slot), (ERR_NONE, True))
+check("mask write done in one slot", (result, slot), (ERR_NONE, 1))
 result, slot, _ = model.execute(CMD_INSERT | (1 << 4), staged(key=key, rule=(321 << 16) | 50, mask=exact))
 crc = key_hash(apply_mask(key, exact))
 check("insert lands in subtable 0 at the hash", result, 0x4 | ((crc & 0xFF) << 8) | (crc << 16))
@@ -95,14 +95,14 @@ model.execute(CMD_ACTION_WRITE | (80 << 8), staged(data=0xAAAA << 64))
 check("lookup hits rule 321 with its action", model.lookup(key).key(), (1, 321, 0xAAAA))
 check("other key misses with default", model.lookup(key ^ 1).key(), (0, 0, 0))
 result, slot, hits = model.execute(CMD_HIT_READ_CLEAR | (5 << 8), staged())
-check("read and clear returns bit 1", hits, 0x2)
+check("read and clear returns bit 1 in two slots", (hits, slot), (0x2, 2))
 check("read and clear leaves the row empty", model.execute(CMD_HIT_READ_CLEAR | (5 << 8), staged())[2], 0)
 
 # refuse a mask write to an occupied subtable
 result, slot, _ = model.execute(CMD_MASK_WRITE | (1 << 4), staged(mask=0))
-check("mask write to occupied subtable", (result, slot, model.slices[1].masks[0]), (ERR_OCCUPIED, False, exact))
-check("subtable 3 is illegal", model.execute(CMD_TUPLE_DELETE | (3 << 6), staged())[:2], (ERR_ILLEGAL, False))
-check("opcode 0xB is illegal", model.execute(0xB, staged())[:2], (ERR_ILLEGAL, False))
+check("mask write to occupied subtable", (result, slot, model.slices[1].masks[0]), (ERR_OCCUPIED, 0, exact))
+check("subtable 3 is illegal", model.execute(CMD_TUPLE_DELETE | (3 << 6), staged())[:2], (ERR_ILLEGAL, 0))
+check("opcode 0xB is illegal", model.execute(0xB, staged())[:2], (ERR_ILLEGAL, 0))
 
 # break ties by rule ID, then by slice
 tie = Classifier()

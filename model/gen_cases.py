@@ -131,18 +131,18 @@ class Builder:
                 self.staged[j] = words[j]
         staged = self.staged_values()
         if apply and not effect:
-            code, slot, hits = copy.deepcopy(self.model).execute(cmd, staged)
+            code, slots, hits = copy.deepcopy(self.model).execute(cmd, staged)
         elif apply:
-            code, slot, hits = self.model.execute(cmd, staged)
+            code, slots, hits = self.model.execute(cmd, staged)
         else:
-            code, slot, hits = ERR_CORE_RESET, False, None
+            code, slots, hits = ERR_CORE_RESET, 0, None
         if result is not None:
             code = result
         if code & 3 == ERR_ILLEGAL:
             flags &= ~CMD_PROBE
         else:
             flags |= CMD_BUSY
-        if slot:
+        if slots:
             flags |= CMD_SLOT
         if hits is not None:
             flags |= CMD_HITS
@@ -1157,7 +1157,7 @@ def build_review_limits(out, seed):
     b.step(STEP_PASS)
     b.ahb_block(lambda: b.clear_sticky())
 
-    # L4: read and clear as one token with hits just before and after its slot
+    # L4: read and clear with hits just before its read slot and just after its clear slot
     b.case("L4")
     mask4 = make_mask(16, 16)
     key4 = random_key(rng)

@@ -295,7 +295,7 @@ class Classifier:
 
     # commands
     def execute(self, cmd, staged):
-        """Carry out one command. Returns (RESULT word, takes a slot, HITS or None)."""
+        """Carry out one command. Returns (RESULT word, update slots taken, HITS or None)."""
         opcode = bits(cmd, 0, 4)
         s = bits(cmd, 4, 2)
         t = bits(cmd, 6, 2)
@@ -307,7 +307,7 @@ class Classifier:
         data = staged.get("data")
 
         if opcode in (CMD_TUPLE_WRITE, CMD_TUPLE_DELETE, CMD_MASK_WRITE) and t >= TUPLE_TABLES:
-            return ERR_ILLEGAL, False, None
+            return ERR_ILLEGAL, 0, None
 
         if opcode == CMD_INSERT:
             mask16 = mask & 0xFFFF
@@ -319,63 +319,64 @@ class Classifier:
                     sl.tuple_key[table][hash_row] = masked
                     sl.tuple_word[table][hash_row] = rule_word(bits(rule, 0, 16), bits(rule, 16, 12))
                     self.occupied[s][table][hash_row] = True
-                    return (1 << 2) | (table << 3) | (hash_row << 8) | (crc << 16), True, None
+                    return (1 << 2) | (table << 3) | (hash_row << 8) | (crc << 16), 1, None
             leaf = row & 0xFF
             assert row < ROWS, "leaf row out of range"
             sl.leaf[leaf] = data
-            return (leaf << 8) | (crc << 16), True, None
+            return (leaf << 8) | (crc << 16), 1, None
 
         if opcode == CMD_TUPLE_WRITE:
             assert row < ROWS
             sl.tuple_key[t][row] = apply_mask(key, sl.masks[t])
             sl.tuple_word[t][row] = rule_word(bits(rule, 0, 16), bits(rule, 16, 12))
             self.occupied[s][t][row] = True
-            return ERR_NONE, True, None
+            return ERR_NONE, 1, None
 
         if opcode == CMD_TUPLE_DELETE:
             assert row < ROWS
             sl.tuple_key[t][row] = 0
             sl.tuple_word[t][row] = 0
             self.occupied[s][t][row] = False
-            return ERR_NONE, True, None
+            return ERR_NONE, 1, None
 
         if opcode == CMD_LEAF_WRITE:
             assert row < ROWS
             sl.leaf[row] = data
-            return ERR_NONE, True, None
+            return ERR_NONE, 1, None
 
         if opcode == CMD_NODE_WRITE:
             assert row < ROWS
             sl.node[row] = data & ((1 << 64) - 1)
-            return ERR_NONE, True, None
+            return ERR_NONE, 1, None
 
         if opcode == CMD_MASK_WRITE:
             # A refused mask write writes no table entry, so it takes no slot.
             if any(self.occupied[s][t]):
-                return ERR_OCCUPIED, False, None
+                return ERR_OCCUPIED, 0, None
             sl.masks[t] = mask & 0xFFFF
-            return ERR_NONE, True, None
+            return ERR_NONE, 1, None
 
         if opcode == CMD_ROOT_WRITE:
             sl.root = data & 0xFFFFFFFF
-            return ERR_NONE, True, None
+            return ERR_NONE, 1, None
 
         if opcode == CMD_ACTION_WRITE:
             for w in range(4):
                 self.actions[4 * row + w] = bits(data, 64 * w, 64)
-            return ERR_NONE, True, None
+            return ERR_NONE, 1, None
 
         if opcode == CMD_DEFAULT_WRITE:
             self.default_action = data & ((1 << 64) - 1)
-            return ERR_NONE, True, None
+            return ERR_NONE, 1, None
 
+        # The first slot reads the row and the second clears it, with no key between them.
         if opcode == CMD_HIT_READ_CLEAR:
             hit_row = row & 0x3F
             hits = self.bitmap[hit_row]
             self.bitmap[hit_row] = 0
-            return ERR_NONE, True, hits
+            return ERR_NONE, 2, hits
 
-        return ERR_ILLEGAL, False, None
+        return ERR_ILLEGAL, 0, None
 
     def read_clear(self, hit_row):
         hits = self.bitmap[hit_row]

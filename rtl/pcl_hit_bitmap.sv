@@ -11,6 +11,7 @@ module pcl_hit_bitmap
   // slot at edge 8
   input  logic                    stage_lookup,
   input  logic                    stage_init,
+  input  logic                    stage_hit_read,
   input  logic                    stage_hit_clear,
   input  logic [5:0]              stage_row,
 
@@ -18,11 +19,11 @@ module pcl_hit_bitmap
   input  logic                    merge_hit,
   input  logic [RULE_ID_W-1:0]    merge_rule_id,
 
-  // row read by the last read-and-clear, valid after its edge 10
+  // row read by the last read slot, valid after its edge 10
   output logic [63:0]             hit_row
 );
 
-  // Set one bit on a hit, or write zeros to a whole row for INIT and read-and-clear
+  // Set one bit on a hit, or write zeros to a whole row for INIT and the clear slot
   logic row_write;
   logic write_next;
   logic [5:0] address_next;
@@ -43,7 +44,7 @@ module pcl_hit_bitmap
   logic port_clk;
   logic port_load;
 
-  assign port_load = stage_lookup | row_write;
+  assign port_load = stage_lookup | row_write | stage_hit_read;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -51,7 +52,7 @@ module pcl_hit_bitmap
       read <= 1'b0;
     end else begin
       write <= write_next;
-      read <= stage_hit_clear;
+      read <= stage_hit_read;
     end
   end
 
@@ -71,7 +72,12 @@ module pcl_hit_bitmap
 
   assign data = {64{set}};
 
-  // Read the old row on the edge that clears it
+  // Never enable both ports on one edge, since they share the address
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    !(read && write));
+
+  // Read a row in the read slot and clear it one edge later in the clear slot. The macro does not
+  // define a read and a write of one row on the same edge, so the two never share an edge.
   pcl_rf_64x64 u_rf (
     .clk          (core_clk),
     .scan_mode    (scan_mode),

@@ -35,6 +35,7 @@ module pcl_intake
   output logic                           stage_init,
   output logic                           stage_action_write,
   output logic                           stage_default_write,
+  output logic                           stage_hit_read,
   output logic                           stage_hit_clear,
   output logic [TAG_W-1:0]               stage_tag
 );
@@ -44,8 +45,9 @@ module pcl_intake
   localparam int KIND_INIT = 1;
   localparam int KIND_ACTION = 2;
   localparam int KIND_DEFAULT = 3;
-  localparam int KIND_HIT_CLEAR = 4;
-  localparam int KINDS = 5;
+  localparam int KIND_HIT_READ = 4;
+  localparam int KIND_HIT_CLEAR = 5;
+  localparam int KINDS = 6;
 
   // delay line from edge 1 to edge 8
   localparam int DELAY = 8;
@@ -54,6 +56,7 @@ module pcl_intake
   logic init_active;
   logic [7:0] init_row;
   logic slot_pending;
+  logic slot_second;
   logic accept;
   logic token;
 
@@ -62,21 +65,26 @@ module pcl_intake
   assign key_ready = ready;
   assign slot_taken = slot_pending;
 
-  // Sequence initialisation, then open one slot per engine request
+  // Sequence initialisation, then open one slot per engine request. A read-and-clear gets two
+  // adjacent slots, the read and then the clear, so that no key can set a hit between them.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       ready <= 1'b0;
       init_active <= 1'b1;
       init_row <= '0;
       slot_pending <= 1'b0;
+      slot_second <= 1'b0;
     end else if (init_active) begin
       init_row <= init_row + 8'd1;
       if (init_row == 8'hFF) begin
         init_active <= 1'b0;
         ready <= 1'b1;
       end
+    end else if (slot_pending & slot_hit_clear & ~slot_second) begin
+      slot_second <= 1'b1;
     end else if (slot_pending) begin
       slot_pending <= 1'b0;
+      slot_second <= 1'b0;
       ready <= 1'b1;
     end else if (slot_request) begin
       slot_pending <= 1'b1;
@@ -110,7 +118,8 @@ module pcl_intake
       end
       kind_next[KIND_ACTION] = slot_action_write;
       kind_next[KIND_DEFAULT] = slot_default_write;
-      kind_next[KIND_HIT_CLEAR] = slot_hit_clear;
+      kind_next[KIND_HIT_READ] = slot_hit_clear & ~slot_second;
+      kind_next[KIND_HIT_CLEAR] = slot_second;
     end else if (accept) begin
       op_next = OP_LOOKUP;
       slices_next = '1;
@@ -259,6 +268,7 @@ module pcl_intake
   assign stage_init = delay_kind[DELAY][KIND_INIT];
   assign stage_action_write = delay_kind[DELAY][KIND_ACTION];
   assign stage_default_write = delay_kind[DELAY][KIND_DEFAULT];
+  assign stage_hit_read = delay_kind[DELAY][KIND_HIT_READ];
   assign stage_hit_clear = delay_kind[DELAY][KIND_HIT_CLEAR];
   assign stage_tag = delay_tag[DELAY];
 

@@ -52,7 +52,7 @@ module pcl_update_engine
     DONE
   } state_t;
 
-  // Count from the token's edge 0 to the edge after its hit-bitmap read at edge 10
+  // Count from the first token's edge 0 to the edge after its hit-bitmap read at edge 10
   localparam logic [3:0] DRAIN_LAST = 4'd10;
 
   // width of the tuple part of upd_data: masked key and rule word
@@ -451,7 +451,7 @@ module pcl_update_engine
 
   assign upd_data = {data_upper, data_lower};
 
-  // Capture the hit-bitmap row after the read-and-clear token's edge 10
+  // Capture the hit-bitmap row on the edge after the read token's edge 10
   logic hits_clk;
   logic hits_load;
   assign hits_load = (state == DRAIN) & (drain_count == DRAIN_LAST) & is_hit_clear;

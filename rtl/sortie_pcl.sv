@@ -155,6 +155,7 @@ module sortie_pcl
   logic stage_init;
   logic stage_action_write;
   logic stage_default_write;
+  logic stage_hit_read;
   logic stage_hit_clear;
   logic [TAG_W-1:0] stage_tag;
 
@@ -183,6 +184,7 @@ module sortie_pcl
     .stage_init         (stage_init),
     .stage_action_write (stage_action_write),
     .stage_default_write(stage_default_write),
+    .stage_hit_read     (stage_hit_read),
     .stage_hit_clear    (stage_hit_clear),
     .stage_tag          (stage_tag)
   );
@@ -304,6 +306,7 @@ module sortie_pcl
     .scan_mode      (scan_mode),
     .stage_lookup   (stage_lookup),
     .stage_init     (stage_init),
+    .stage_hit_read (stage_hit_read),
     .stage_hit_clear(stage_hit_clear),
     .stage_row      (stage_tag[5:0]),
     .merge_hit      (merge_hit),

@@ -9,6 +9,7 @@ module sortie_pcl_tb;
   localparam int RESET_ACTS = 3;
   localparam int INIT_FIRST = 259;
   localparam int INIT_LAST = 262;
+  localparam int HIT_CLEAR_SLOTS = 2;
 
   // plan steps
   localparam int STEP_END = 0;
@@ -190,6 +191,17 @@ module sortie_pcl_tb;
   } expect_t;
   expect_t expect_q[$];
 
+  // results logged instead of compared, for runs whose outcome has more than one legal order
+  typedef struct {
+    int unsigned edge_n;
+    int index;
+    logic hit;
+    logic [11:0] rule_id;
+    logic [63:0] action;
+  } seen_t;
+  seen_t seen_q[$];
+  bit loose = 1'b0;
+
   logic [63:0] shadow [0:63];
   int slot_allow = 0;
   int slot_optional = 0;
@@ -197,6 +209,8 @@ module sortie_pcl_tb;
   int hrc_row = -1;
   bit hrc_taken = 1'b0;
   logic [63:0] hrc_snapshot;
+  int unsigned hrc_edge = 0;
+  bit hrc_clear_due = 1'b0;
 
   // traffic
   bit traffic_on = 1'b0;
@@ -252,6 +266,8 @@ module sortie_pcl_tb;
       hrc_snapshot = shadow[hrc_row];
       shadow[hrc_row] = '0;
       hrc_taken = 1'b1;
+      hrc_edge = n;
+      hrc_clear_due = HIT_CLEAR_SLOTS > 1;
     end
   endtask
 
@@ -292,6 +308,7 @@ module sortie_pcl_tb;
     slot_allow = 0;
     slot_optional = 0;
     hrc_taken = 1'b1;
+    hrc_clear_due = 1'b0;
     if (traffic_flags & KEYS_SWITCH_RESET) epoch_after = 1'b1;
     reset_acts++;
   endtask
@@ -309,6 +326,17 @@ module sortie_pcl_tb;
                      head.index, head.tag, n, n - head.edge_n, LATENCY));
     end
     if (n - head.edge_n > latency_max) latency_max = n - head.edge_n;
+    if (loose) begin
+      seen_t seen;
+      seen.edge_n = head.edge_n;
+      seen.index = head.index;
+      seen.hit = res_hit;
+      seen.rule_id = res_rule_id;
+      seen.action = res_action;
+      seen_q.push_back(seen);
+      if (res_tag !== head.tag) fail($sformatf("key %0d: tag %h, expected %h", head.index, res_tag, head.tag));
+      return;
+    end
     if (res_tag !== head.tag || res_hit !== head.hit || res_rule_id !== head.rule_id ||
         res_action !== head.action) begin
       fail($sformatf("key %0d at edge %0d: tag %h hit %b rule %0d action %h, expected tag %h hit %b rule %0d action %h",
@@ -398,6 +426,10 @@ module sortie_pcl_tb;
 
     if (!powerup) begin
       if (taken) take_key(n);
+      if (hrc_clear_due && n == hrc_edge + 1) begin
+        if (!slot) fail($sformatf("read-and-clear slot at edge %0d is not followed by its clear slot", hrc_edge));
+        hrc_clear_due = 1'b0;
+      end
       if (slot) take_slot(n);
     end else if (taken) begin
       key_pending = 1'b0;
@@ -690,6 +722,10 @@ module sortie_pcl_tb;
     return 12'h040 + 12'(4 * (j - 6));
   endfunction
 
+  function automatic int command_slots(input logic [31:0] word);
+    return word[3:0] == OP_HIT_READ_CLEAR ? HIT_CLEAR_SLOTS : 1;
+  endfunction
+
   // stage a command, write CMD, and look at busy and the busy errors
   task automatic cmd_issue(input int i, input bit open_reset, input bit drop_core, input bit drop_fabric);
     logic [255:0] r;
@@ -717,8 +753,8 @@ module sortie_pcl_tb;
     end
 
     // A command that a core reset drops may still take its slot before the reset acts.
-    if (drop_core) slot_optional++;
-    else if (flags & CMD_SLOT) slot_allow++;
+    if (drop_core) slot_optional += command_slots(word);
+    else if (flags & CMD_SLOT) slot_allow += command_slots(word);
     if (word[3:0] == OP_HIT_READ_CLEAR) begin
       hrc_row = int'(word[13:8]);
       hrc_taken = 1'b0;
@@ -966,25 +1002,675 @@ module sortie_pcl_tb;
     end
   endtask
 
+  // directed runs
+
+  localparam logic [3:0] OP_INSERT = 4'h1;
+  localparam logic [3:0] OP_TUPLE_DELETE = 4'h3;
+  localparam logic [3:0] OP_LEAF_WRITE = 4'h4;
+  localparam logic [3:0] OP_NODE_WRITE = 4'h5;
+  localparam logic [3:0] OP_MASK_WRITE = 4'h6;
+  localparam logic [3:0] OP_ROOT_WRITE = 4'h7;
+  localparam logic [3:0] OP_ACTION_WRITE = 4'h8;
+  localparam logic [3:0] OP_DEFAULT_WRITE = 4'h9;
+
+  localparam logic [11:0] ADDR_KEY0 = 12'h020;
+  localparam logic [11:0] ADDR_RULE = 12'h030;
+  localparam logic [11:0] ADDR_MASK = 12'h034;
+  localparam logic [11:0] ADDR_DATA0 = 12'h040;
+
+  localparam logic [15:0] MASK_DPORT = 16'h4000;
+
+  int tuple_tables = 3;
+  logic [15:0] table_mask [0:3][0:3];
+  bit occupied [0:3][0:3][0:255];
+  logic [63:0] default_action = '0;
+
+  real core_rise_ns = 0.0;
+  real reset_phase_ns = 0.0;
+  int unsigned reset_core_edge = 0;
+  always @(posedge core_clk) core_rise_ns = $realtime;
+  always @(posedge fabric_clk) begin
+    if (!ahb_hresetn) begin
+      reset_phase_ns = $realtime - core_rise_ns;
+      reset_core_edge = core_edge;
+    end
+  end
+
+  function automatic logic [15:0] crc_step(input logic [15:0] crc, input logic data);
+    return (crc[15] ^ data) ? {crc[14:0], 1'b0} ^ 16'h1021 : {crc[14:0], 1'b0};
+  endfunction
+
+  function automatic logic [15:0] key_hash(input logic [127:0] masked);
+    logic [15:0] crc;
+    crc = 16'hFFFF;
+    for (int i = 127; i >= 0; i--) crc = crc_step(crc, masked[i]);
+    return crc;
+  endfunction
+
+  function automatic logic [15:0] text_hash(input logic [71:0] text);
+    logic [15:0] crc;
+    crc = 16'hFFFF;
+    for (int i = 71; i >= 0; i--) crc = crc_step(crc, text[i]);
+    return crc;
+  endfunction
+
+  function automatic logic [31:0] prefix_keep(input logic [5:0] length);
+    return length >= 6'd32 ? 32'hFFFF_FFFF : ~(32'hFFFF_FFFF >> length);
+  endfunction
+
+  function automatic logic [127:0] mask_keep(input logic [15:0] mask);
+    return {{24{mask[12]}}, prefix_keep(mask[5:0]), prefix_keep(mask[11:6]), {16{mask[13]}}, {16{mask[14]}},
+            {8{mask[15]}}};
+  endfunction
+
+  function automatic logic [127:0] make_key(input logic [23:0] vni, input logic [31:0] source,
+                                            input logic [31:0] destination, input logic [15:0] source_port,
+                                            input logic [15:0] destination_port, input logic [7:0] protocol);
+    return {vni, source, destination, source_port, destination_port, protocol};
+  endfunction
+
+  function automatic logic [127:0] random_key();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  function automatic logic [31:0] cut_settings(input int base, input int field0, input int offset0, input int width0,
+                                               input int field1, input int offset1, input int width1);
+    return {4'(width1), 5'(offset1), 3'(field1), 4'(width0), 5'(offset0), 3'(field0), 8'(base)};
+  endfunction
+
+  function automatic logic [31:0] cut_field(input logic [127:0] key, input logic [2:0] code);
+    case (code)
+      3'd0: return {8'd0, key[127:104]};
+      3'd1: return key[103:72];
+      3'd2: return key[71:40];
+      3'd3: return {16'd0, key[39:24]};
+      3'd4: return {16'd0, key[23:8]};
+      3'd5: return {24'd0, key[7:0]};
+      default: return '0;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] cut_index(input logic [31:0] cut, input logic [127:0] key);
+    int width0;
+    int width1;
+    logic [31:0] cut0;
+    logic [31:0] cut1;
+    width0 = cut[19:16] > 4'd8 ? 8 : int'(cut[19:16]);
+    width1 = cut[31:28] > 4'd8 ? 8 : int'(cut[31:28]);
+    cut0 = (cut_field(key, cut[10:8]) >> cut[15:11]) & ((32'd1 << width0) - 32'd1);
+    cut1 = (cut_field(key, cut[22:20]) >> cut[27:23]) & ((32'd1 << width1) - 32'd1);
+    return 8'(32'(cut[7:0]) + (cut0 << width1) + cut1);
+  endfunction
+
+  function automatic logic [191:0] range_rule(input logic [15:0] rule_priority, input logic [11:0] rule_id,
+                                              input logic [31:0] source, input logic [5:0] source_length,
+                                              input logic [31:0] destination, input logic [5:0] destination_length,
+                                              input logic [15:0] source_low, input logic [15:0] source_high,
+                                              input logic [15:0] destination_low,
+                                              input logic [15:0] destination_high, input logic [7:0] protocol,
+                                              input logic any_protocol);
+    return {1'b1, rule_priority, rule_id, source, source_length, destination, destination_length, source_low,
+            source_high, destination_low, destination_high, protocol, any_protocol, 14'd0};
+  endfunction
+
+  function automatic logic [31:0] cmd_word(input logic [3:0] opcode, input int slice_index, input int subtable,
+                                           input int row);
+    return {14'd0, 10'(row), 2'(subtable), 2'(slice_index), opcode};
+  endfunction
+
+  function automatic logic [63:0] action_of(input logic [11:0] rule_id);
+    return {8'hAC, 12'(rule_id), 32'h5EED_0000 ^ {20'd0, rule_id}, 12'(rule_id)};
+  endfunction
+
+  function automatic logic [79:0] outcome(input logic hit, input logic [11:0] rule_id, input logic [63:0] action);
+    return {3'd0, hit, rule_id, action};
+  endfunction
+
+  function automatic logic [79:0] miss();
+    return outcome(1'b0, 12'd0, default_action);
+  endfunction
+
+  function automatic logic [79:0] hit(input logic [11:0] rule_id);
+    return outcome(1'b1, rule_id, action_of(rule_id));
+  endfunction
+
+  task automatic put_key(input int index, input logic [127:0] key, input logic [79:0] earlier,
+                         input logic [79:0] later);
+    key_mem[index] = {8'd0, 16'(index), key, 8'd0, earlier, later};
+  endtask
+
+  task automatic add_data(input logic [383:0] data, input int words);
+    for (int j = 0; j < words; j++) add_write(ADDR_DATA0 + 12'(4 * j), data[32 * j +: 32], 1'b0);
+  endtask
+
+  task automatic add_rule(input logic [127:0] key, input logic [15:0] rule_priority, input logic [11:0] rule_id,
+                          input logic [15:0] mask);
+    for (int j = 0; j < 4; j++) add_write(ADDR_KEY0 + 12'(4 * j), key[32 * j +: 32], 1'b0);
+    add_write(ADDR_RULE, {4'd0, rule_id, rule_priority}, 1'b0);
+    add_write(ADDR_MASK, {16'd0, mask}, 1'b0);
+  endtask
+
+  task automatic stage_data(input logic [383:0] data, input int words);
+    xfer_count = 0;
+    add_data(data, words);
+    ahb_exec(1'b0);
+  endtask
+
+  // poll STATUS until busy clears
+  task automatic busy_wait(input logic [31:0] word);
+    logic [31:0] status;
+    for (int tries = 0; tries <= 400; tries++) begin
+      xfer_count = 0;
+      add_read(ADDR_STATUS, 1'b0, '0, '0);
+      ahb_exec(1'b0);
+      status = xfers[0].rdata;
+      if (status[31:3] != 0 || status[1]) fail($sformatf("STATUS reads %h during CMD %h", status, word));
+      if (!status[0]) return;
+    end
+    fail($sformatf("CMD %h never cleared STATUS.busy", word));
+  endtask
+
+  // write CMD, wait for busy to clear, and check RESULT and, after a read-and-clear, HITS
+  task automatic command(input logic [31:0] word, input logic [31:0] result);
+    slot_allow += command_slots(word);
+    if (word[3:0] == OP_HIT_READ_CLEAR) begin
+      hrc_row = int'(word[13:8]);
+      hrc_taken = 1'b0;
+    end
+    xfer_count = 0;
+    add_write(ADDR_CMD, word, 1'b0);
+    add_read(ADDR_STATUS, 1'b1, 32'h1, 32'hFFFF_FFFB);
+    ahb_exec(1'b0);
+    busy_wait(word);
+    if (slot_allow != 0) begin
+      fail($sformatf("CMD %h finished with %0d of its update slots unused", word, slot_allow));
+      slot_allow = 0;
+    end
+    xfer_count = 0;
+    add_read(ADDR_RESULT, 1'b1, result, 32'hFFFF_FFFF);
+    if (word[3:0] == OP_HIT_READ_CLEAR) begin
+      if (!hrc_taken) fail($sformatf("read-and-clear of row %0d finished before its slot", hrc_row));
+      add_read(ADDR_HITS_LO, 1'b1, hrc_snapshot[31:0], 32'hFFFF_FFFF);
+      add_read(ADDR_HITS_HI, 1'b1, hrc_snapshot[63:32], 32'hFFFF_FFFF);
+    end
+    ahb_exec(1'b0);
+    hrc_row = -1;
+  endtask
+
+  task automatic mask_write(input int slice_index, input int subtable, input logic [15:0] mask);
+    xfer_count = 0;
+    add_write(ADDR_MASK, {16'd0, mask}, 1'b0);
+    ahb_exec(1'b0);
+    command(cmd_word(OP_MASK_WRITE, slice_index, subtable, 0), 32'd0);
+    table_mask[slice_index][subtable] = mask;
+  endtask
+
+  task automatic action_write(input int row, input logic [255:0] actions);
+    stage_data({128'd0, actions}, 8);
+    command(cmd_word(OP_ACTION_WRITE, 0, 0, row), 32'd0);
+  endtask
+
+  task automatic default_write(input logic [63:0] action);
+    stage_data({320'd0, action}, 2);
+    command(cmd_word(OP_DEFAULT_WRITE, 0, 0, 0), 32'd0);
+    default_action = action;
+  endtask
+
+  // write the actions of rules first_id to last_id, four to a row
+  task automatic rule_actions(input logic [11:0] first_id, input logic [11:0] last_id);
+    for (int row = int'(first_id) / 4; row <= int'(last_id) / 4; row++) begin
+      action_write(row, {action_of(12'(4 * row + 3)), action_of(12'(4 * row + 2)), action_of(12'(4 * row + 1)),
+                         action_of(12'(4 * row))});
+    end
+  endtask
+
+  // lowest subtable of the slice whose mask matches and whose row at the hash is free, or -1
+  function automatic int insert_place(input int slice_index, input logic [127:0] key, input logic [15:0] mask);
+    int row;
+    row = int'(key_hash(key & mask_keep(mask)) & 16'h00FF);
+    for (int t = 0; t < tuple_tables; t++) begin
+      if (table_mask[slice_index][t] == mask && !occupied[slice_index][t][row]) return t;
+    end
+    return -1;
+  endfunction
+
+  // INSERT a rule that has a free row, and check the subtable, row and hash in RESULT
+  task automatic insert_rule(input int slice_index, input logic [127:0] key, input logic [15:0] rule_priority,
+                             input logic [11:0] rule_id, input logic [15:0] mask, output int subtable,
+                             output int row);
+    logic [15:0] hash;
+    hash = key_hash(key & mask_keep(mask));
+    row = int'(hash[7:0]);
+    subtable = insert_place(slice_index, key, mask);
+    if (subtable < 0) begin
+      fail($sformatf("no free row for rule %0d in slice %0d", rule_id, slice_index));
+      return;
+    end
+    xfer_count = 0;
+    add_rule(key, rule_priority, rule_id, mask);
+    ahb_exec(1'b0);
+    command(cmd_word(OP_INSERT, slice_index, 0, 0), {hash, hash[7:0], 3'd0, 2'(subtable), 1'b1, 2'd0});
+    occupied[slice_index][subtable][row] = 1'b1;
+  endtask
+
+  task automatic tuple_delete(input int slice_index, input int subtable, input int row);
+    command(cmd_word(OP_TUPLE_DELETE, slice_index, subtable, row), 32'd0);
+    occupied[slice_index][subtable][row] = 1'b0;
+  endtask
+
+  // keys first to first+count-1 cycle around one command: old results before its slot, new ones after
+  task automatic window(input int first, input int count, input logic [31:0] word, input logic [31:0] result);
+    set_traffic(first, count, KEYS_CYCLE | KEYS_SWITCH_SLOT);
+    wait_pass(0);
+    command(word, result);
+    wait_pass(0);
+  endtask
+
+  task automatic start_case(input string name);
+    case_name = name;
+    $display("CASE %s at %0.1f ns", case_name, $realtime);
+  endtask
+
+  task automatic directed_start();
+    logic [31:0] id;
+    xfer_count = 0;
+    add_read(ADDR_ID, 1'b0, '0, '0);
+    ahb_exec(1'b0);
+    id = xfers[0].rdata;
+    if (id[31:8] != 24'h5043_4C || id[7:0] < 2 || id[7:0] > 4) fail($sformatf("ID reads %h", id));
+    else tuple_tables = int'(id[7:0]);
+    if (text_hash("123456789") != 16'h29B1) fail("the testbench's CRC-16 misses the check value");
+    for (int s = 0; s < 4; s++) begin
+      for (int t = 0; t < 4; t++) begin
+        table_mask[s][t] = '0;
+        for (int r = 0; r < 256; r++) occupied[s][t][r] = 1'b0;
+      end
+    end
+
+    // clear the sticky core reset bit of power-up, and give DATA a defined value
+    xfer_count = 0;
+    add_write(ADDR_STATUS, 32'h4, 1'b0);
+    add_read(ADDR_STATUS, 1'b1, 32'h0, 32'hFFFF_FFFF);
+    add_data('0, 12);
+    ahb_exec(1'b0);
+  endtask
+
+  // hit-bitmap read and clear under back-to-back keys
+  task automatic hit_clear_run();
+    localparam int RULES = 72;
+    localparam int KEYS = 480;
+    localparam logic [11:0] FIRST_ID = 12'd576;
+    logic [127:0] rule_key [0:RULES-1];
+    logic [127:0] free_bits;
+    int order [0:13] = '{9, 9, 10, 9, 0, 9, 9, 10, 63, 9, 9, 10, 9, 9};
+    int subtable;
+    int row;
+    int reported = 0;
+
+    // rules 576 to 647: every bit of bitmap row 9 and eight bits of row 10
+    start_case("rules");
+    default_write(64'hDEF0_0000_0000_0A0A);
+    for (int s = 0; s < 4; s++) begin
+      for (int t = 0; t < tuple_tables; t++) mask_write(s, t, MASK_DPORT);
+    end
+    for (int i = 0; i < RULES; i++) begin
+      int slice_index;
+      rule_key[i] = random_key();
+      rule_key[i][23:8] = 16'(1000 + 7 * i);
+      slice_index = i % 4;
+      while (insert_place(slice_index, rule_key[i], MASK_DPORT) < 0) slice_index = (slice_index + 1) % 4;
+      insert_rule(slice_index, rule_key[i], 16'(100 + i), FIRST_ID + 12'(i), MASK_DPORT, subtable, row);
+    end
+    rule_actions(FIRST_ID, FIRST_ID + 12'(RULES - 1));
+    $display("%0d rules inserted, actions written", RULES);
+
+    // back-to-back keys, nine in ten of them hits, the rest misses on ports between the rules'
+    free_bits = ~mask_keep(MASK_DPORT);
+    for (int k = 0; k < KEYS; k++) begin
+      int pick;
+      logic [127:0] key;
+      pick = $urandom_range(0, 79);
+      if (pick < RULES) begin
+        key = rule_key[pick] ^ (random_key() & free_bits);
+        put_key(k, key, hit(FIRST_ID + 12'(pick)), hit(FIRST_ID + 12'(pick)));
+      end else begin
+        key = random_key();
+        key[23:8] = 16'(1000 + 7 * $urandom_range(0, RULES - 1) + $urandom_range(1, 6));
+        put_key(k, key, miss(), miss());
+      end
+    end
+
+    // read and clear while the keys keep coming, at varied distances from each other
+    start_case("under traffic");
+    set_traffic(0, KEYS, KEYS_CYCLE);
+    repeat (40) @(negedge core_clk);
+    foreach (order[i]) begin
+      repeat ($urandom_range(0, 6)) @(negedge fabric_clk);
+      command(cmd_word(OP_HIT_READ_CLEAR, 0, 0, order[i]), 32'd0);
+      $display("read-and-clear of row %0d, slot at edge %0d: %0d bits", order[i], hrc_edge, $countones(hrc_snapshot));
+      reported += $countones(hrc_snapshot);
+    end
+
+    // collect what is left once the keys stop, then read the rows empty
+    start_case("remainder");
+    stop_traffic();
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int r = 9; r <= 10; r++) begin
+        command(cmd_word(OP_HIT_READ_CLEAR, 0, 0, r), 32'd0);
+        $display("read-and-clear of row %0d after the traffic: %0d bits", r, $countones(hrc_snapshot));
+        reported += $countones(hrc_snapshot);
+      end
+    end
+    for (int r = 0; r < 64; r++) begin
+      if (shadow[r] != 0) fail($sformatf("hits of row %0d were never read", r));
+    end
+    $display("%0d bits reported by read-and-clears over %0d accepted keys", reported, accepted);
+  endtask
+
+  // port-range rule in a leaf beside a subtable of the same prefixes
+  task automatic port_range_run();
+    localparam int SLICE = 2;
+    localparam logic [11:0] RANGE_ID = 12'h2A5;
+    localparam logic [11:0] PORT_ID = 12'h2A6;
+    localparam int KEYS = 12;
+    logic [127:0] base;
+    logic [127:0] keys [0:KEYS-1];
+    bit in_range [0:KEYS-1];
+    bit port80 [0:KEYS-1];
+    logic [31:0] root_cut;
+    logic [31:0] node_cut;
+    logic [191:0] range_entry;
+    logic [191:0] port_entry;
+    int node;
+    int leaf;
+
+    // subtable 0 with /24 prefixes, VNI and protocol, ports disabled
+    start_case("setup");
+    default_write(64'hDEF0_0000_0000_2222);
+    mask_write(SLICE, 0, {1'b1, 1'b0, 1'b0, 1'b1, 6'd24, 6'd24});
+    base = make_key(24'h5A_3CD1, 32'hC0A8_0107, 32'h0A14_1E28, 16'd5555, 16'd80, 8'd17);
+    root_cut = cut_settings(8, 0, 0, 2, 6, 0, 0);
+    node_cut = cut_settings(40, 2, 24, 3, 6, 0, 0);
+    node = int'(cut_index(root_cut, base));
+    leaf = int'(cut_index(node_cut, base));
+    stage_data({352'd0, root_cut}, 1);
+    command(cmd_word(OP_ROOT_WRITE, SLICE, 0, 0), 32'd0);
+    stage_data({320'd0, 1'b1, 6'd0, 1'b1, base[127:104], node_cut}, 2);
+    command(cmd_word(OP_NODE_WRITE, SLICE, 0, node), 32'd0);
+    rule_actions(RANGE_ID, PORT_ID);
+    $display("keys reach node %0d and leaf %0d of slice %0d", node, leaf, SLICE);
+
+    // the same fields as the subtable, destination ports 1000 to 2000, and a rule for port 80 alone
+    range_entry = range_rule(16'd500, RANGE_ID, {base[103:80], 8'd0}, 6'd24, {base[71:48], 8'd0}, 6'd24,
+                             16'd0, 16'hFFFF, 16'd1000, 16'd2000, 8'd17, 1'b0);
+    port_entry = range_rule(16'd400, PORT_ID, {base[103:80], 8'd0}, 6'd24, {base[71:48], 8'd0}, 6'd24,
+                            16'd0, 16'hFFFF, 16'd80, 16'd80, 8'd17, 1'b0);
+
+    // keys at and around the range's ends, and keys that miss on one field each
+    for (int k = 0; k < KEYS; k++) begin
+      keys[k] = base;
+      in_range[k] = 1'b1;
+      port80[k] = 1'b0;
+    end
+    keys[0][23:8] = 16'd80;
+    in_range[0] = 1'b0;
+    port80[0] = 1'b1;
+    keys[1][23:8] = 16'd1500;
+    keys[2][23:8] = 16'd999;
+    in_range[2] = 1'b0;
+    keys[3][23:8] = 16'd1000;
+    keys[4][23:8] = 16'd2000;
+    keys[5][23:8] = 16'd2001;
+    in_range[5] = 1'b0;
+    keys[6][79:72] = 8'hEE;
+    keys[6][23:8] = 16'd1234;
+    keys[7][87:80] = keys[7][87:80] ^ 8'h01;
+    keys[7][23:8] = 16'd1500;
+    in_range[7] = 1'b0;
+    keys[8][7:0] = 8'd6;
+    keys[8][23:8] = 16'd1500;
+    in_range[8] = 1'b0;
+    keys[9][127:104] = keys[9][127:104] ^ 24'h000100;
+    keys[9][23:8] = 16'd1500;
+    in_range[9] = 1'b0;
+    keys[10][47:40] = 8'h99;
+    keys[10][23:8] = 16'd1999;
+    keys[11][39:24] = 16'd0;
+    keys[11][23:8] = 16'd1500;
+    for (int k = 0; k < KEYS; k++) begin
+      if (cut_index(root_cut, keys[k]) != node || cut_index(node_cut, keys[k]) != leaf) begin
+        fail($sformatf("key %0d does not reach leaf %0d", k, leaf));
+      end
+    end
+
+    // write the range rule with LEAF_WRITE
+    start_case("range write");
+    for (int k = 0; k < KEYS; k++) put_key(k, keys[k], miss(), in_range[k] ? hit(RANGE_ID) : miss());
+    stage_data({192'd0, range_entry}, 12);
+    window(0, KEYS, cmd_word(OP_LEAF_WRITE, SLICE, 0, leaf), 32'd0);
+
+    // rewrite the bucket with the range rule deleted and the port-80 rule beside it
+    start_case("range delete");
+    for (int k = 0; k < KEYS; k++) begin
+      put_key(KEYS + k, keys[k], in_range[k] ? hit(RANGE_ID) : miss(), port80[k] ? hit(PORT_ID) : miss());
+    end
+    stage_data({port_entry, 192'd0}, 12);
+    window(KEYS, KEYS, cmd_word(OP_LEAF_WRITE, SLICE, 0, leaf), 32'd0);
+
+    // an empty bucket
+    start_case("bucket clear");
+    for (int k = 0; k < KEYS; k++) put_key(2 * KEYS + k, keys[k], port80[k] ? hit(PORT_ID) : miss(), miss());
+    stage_data('0, 12);
+    window(2 * KEYS, KEYS, cmd_word(OP_LEAF_WRITE, SLICE, 0, leaf), 32'd0);
+    stop_traffic();
+  endtask
+
+  // a one-edge fabric reset while ACTION_WRITE A is in the core, then INSERT B at once
+  task automatic fabric_command_run();
+    localparam int SLICE = 1;
+    localparam logic [11:0] A_ID = 12'h300;
+    localparam int A_ROW = int'(A_ID) / 4;
+    localparam logic [11:0] B_ID = 12'h350;
+    logic [127:0] a_key [0:3];
+    logic [63:0] a_old [0:3];
+    logic [63:0] a_new [0:3];
+    logic [383:0] b_data;
+    logic [127:0] b_key;
+    logic [15:0] b_hash;
+    logic [31:0] b_result;
+    logic [31:0] a_word;
+    logic [31:0] b_word;
+    int subtable;
+    int row;
+    int iteration;
+    int carried;
+
+    // four rules for the words of action row A, their old actions, and B's action
+    start_case("setup");
+    default_write(64'hDEF0_0000_0000_3333);
+    for (int t = 0; t < tuple_tables; t++) mask_write(SLICE, t, MASK_DPORT);
+    for (int w = 0; w < 4; w++) begin
+      a_key[w] = random_key();
+      a_key[w][23:8] = 16'(3000 + w);
+      insert_rule(SLICE, a_key[w], 16'(10 + w), A_ID + 12'(w), MASK_DPORT, subtable, row);
+      a_old[w] = action_of(A_ID + 12'(w));
+    end
+    rule_actions(A_ID, A_ID + 12'd3);
+    rule_actions(B_ID, B_ID);
+    a_word = cmd_word(OP_ACTION_WRITE, 0, 0, A_ROW);
+
+    // sweep the reset from the edge that ends A's CMD write to 13 edges later, at three phases of
+    // core_clk, with B quick or fully staged
+    start_case("reset sweep");
+    carried = 0;
+    for (iteration = 0; iteration < 84; iteration++) begin
+      int after;
+      int phase;
+      bit quick;
+      int unsigned clear_edge;
+      int slots_before;
+      int a_last_old;
+      int a_first_new;
+      int b_last_miss;
+      int b_first_hit;
+      bit a_done;
+
+      after = iteration / 6;
+      phase = iteration % 3;
+      quick = (iteration / 3) % 2 == 0;
+      case_name = $sformatf("reset %0d after%s", after, quick ? ", quick B" : "");
+      for (int w = 0; w < 4; w++) a_new[w] = {16'hA5A5, 8'(iteration), 8'(w), 32'($urandom)};
+      for (int j = 0; j < 12; j++) b_data[32 * j +: 32] = $urandom;
+      b_data[191] = 1'b0;
+      b_data[383] = 1'b0;
+      b_key = random_key();
+      b_key[23:8] = 16'(4000 + iteration);
+      b_hash = key_hash(b_key & mask_keep(MASK_DPORT));
+      subtable = insert_place(SLICE, b_key, MASK_DPORT);
+      b_result = {b_hash, b_hash[7:0], 3'd0, 2'(subtable), 1'b1, 2'd0};
+      b_word = cmd_word(OP_INSERT, SLICE, 0, 0);
+
+      // keys of the four A words and of B, back to back
+      for (int w = 0; w < 4; w++) put_key(w, a_key[w], hit(A_ID + 12'(w)), hit(A_ID + 12'(w)));
+      put_key(4, b_key, miss(), miss());
+      loose = 1'b1;
+      seen_q.delete();
+      set_traffic(0, 5, KEYS_CYCLE);
+      repeat (phase) @(negedge fabric_clk);
+
+      // A quick B has KEY, RULE and MASK staged before A, which does not use them, and after the reset
+      // writes DATA0 alone before its CMD, to meet A while it is still in the core.
+      xfer_count = 0;
+      if (quick) add_rule(b_key, 16'd900, B_ID, MASK_DPORT);
+      add_data({128'd0, a_new[3], a_new[2], a_new[1], a_new[0]}, 8);
+      ahb_exec(1'b0);
+
+      // command A, then the reset on the edge that ends its CMD write's data phase or later
+      slots_before = slots;
+      slot_optional++;
+      xfer_count = 0;
+      add_write(ADDR_CMD, a_word, 1'b0);
+      xfers[0].fabric_reset_at_data = after == 0;
+      ahb_exec(1'b0);
+      if (after > 0) begin
+        repeat (after - 1) @(negedge fabric_clk);
+        ahb_hresetn = 1'b0;
+      end
+
+      // stage and write B from the first edge that samples the reset high
+      slot_allow++;
+      xfer_count = 0;
+      if (quick) begin
+        add_data(b_data, 1);
+      end else begin
+        add_rule(b_key, 16'd900, B_ID, MASK_DPORT);
+        add_data(b_data, 12);
+      end
+      add_write(ADDR_CMD, b_word, 1'b0);
+      add_read(ADDR_STATUS, 1'b1, 32'h1, 32'h1);
+      ahb_exec(1'b1);
+      busy_wait(b_word);
+      clear_edge = core_edge;
+      xfer_count = 0;
+      add_read(ADDR_RESULT, 1'b1, b_result, 32'hFFFF_FFFF);
+      add_read(ADDR_CMD, 1'b1, b_word, 32'hFFFF_FFFF);
+      ahb_exec(1'b0);
+      repeat (30) @(negedge core_clk);
+      stop_traffic();
+      loose = 1'b0;
+      if (slot_allow != 0) fail("B finished without its update slot");
+      slot_allow = 0;
+
+      // A's words all old or all new, and changing together; B once and before busy cleared
+      a_last_old = -1;
+      a_first_new = -1;
+      b_last_miss = -1;
+      b_first_hit = -1;
+      foreach (seen_q[i]) begin
+        seen_t seen;
+        seen = seen_q[i];
+        if (seen.index < 4) begin
+          if (seen.hit !== 1'b1 || seen.rule_id !== A_ID + 12'(seen.index)) begin
+            fail($sformatf("key of A word %0d at edge %0d: hit %b rule %0d", seen.index, seen.edge_n, seen.hit,
+                           seen.rule_id));
+          end else if (seen.action === a_old[seen.index]) begin
+            a_last_old = int'(seen.edge_n);
+          end else if (seen.action === a_new[seen.index]) begin
+            if (a_first_new < 0) a_first_new = int'(seen.edge_n);
+          end else begin
+            fail($sformatf("A word %0d at edge %0d is %h, neither old %h nor new %h", seen.index, seen.edge_n,
+                           seen.action, a_old[seen.index], a_new[seen.index]));
+          end
+        end else if (seen.hit === 1'b1 && seen.rule_id === B_ID && seen.action === action_of(B_ID)) begin
+          if (b_first_hit < 0) b_first_hit = int'(seen.edge_n);
+        end else if (seen.hit === 1'b0 && seen.rule_id === 12'd0 && seen.action === default_action) begin
+          b_last_miss = int'(seen.edge_n);
+        end else begin
+          fail($sformatf("key of B at edge %0d: hit %b rule %0d action %h", seen.edge_n, seen.hit, seen.rule_id,
+                         seen.action));
+        end
+      end
+      a_done = a_first_new >= 0;
+      if (a_done && a_last_old > a_first_new) begin
+        fail($sformatf("A's words changed apart: old seen at edge %0d, new at edge %0d", a_last_old, a_first_new));
+      end
+      if (b_first_hit < 0) begin
+        fail("B never took effect");
+      end else begin
+        if (b_last_miss > b_first_hit) fail($sformatf("B missed at edge %0d after it hit at %0d", b_last_miss,
+                                                       b_first_hit));
+        if (a_done && a_last_old > b_first_hit) fail($sformatf("A took effect after B, at edge %0d after %0d", a_last_old,
+                                                      b_first_hit));
+      end
+      if (b_last_miss >= int'(clear_edge)) begin
+        fail($sformatf("busy cleared by edge %0d, before B took effect (miss at edge %0d)", clear_edge, b_last_miss));
+      end
+      if (slots - slots_before != (a_done ? 2 : 1)) begin
+        fail($sformatf("%0d update slots with A %s", slots - slots_before, a_done ? "carried out" : "dropped"));
+      end
+      slot_optional = 0;
+      if (a_done) begin
+        $display("%s: reset at core edge %0d + %0.3f ns, A seen from edge %0d, B from %0d, busy clear by %0d",
+                 case_name, reset_core_edge, reset_phase_ns, a_first_new, b_first_hit, clear_edge);
+      end else begin
+        $display("%s: reset at core edge %0d + %0.3f ns, A dropped, B seen from edge %0d, busy clear by %0d",
+                 case_name, reset_core_edge, reset_phase_ns, b_first_hit, clear_edge);
+      end
+
+      // keep A's final words, and delete B
+      if (a_done) begin
+        for (int w = 0; w < 4; w++) a_old[w] = a_new[w];
+        carried++;
+      end
+      if (subtable >= 0) tuple_delete(SLICE, subtable, int'(b_hash[7:0]));
+    end
+    $display("%0d fabric resets, A carried out %0d times and dropped %0d times", iteration, carried,
+             iteration - carried);
+  endtask
+
   // run the plan
 
   initial begin
     string base;
+    bit directed;
     for (int i = 0; i < 2048; i++) plan_mem[i] = '0;
     for (int i = 0; i < 64; i++) shadow[i] = '0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("max_fails=%d", max_fails));
+    directed = test_name == "hit_clear" || test_name == "port_range" || test_name == "fabric_command";
     base = {"tests/cases/", test_name};
     $display("test %s, core_clk %0d ps, fabric_clk 2500 ps", test_name, core_low_ps + core_high_ps);
-    $readmemh({base, "_plan.hex"}, plan_mem);
-    $readmemh({base, "_cmd.hex"}, cmd_mem);
-    $readmemh({base, "_stage.hex"}, stage_mem);
-    $readmemh({base, "_key.hex"}, key_mem);
-    $readmemh({base, "_ahb.hex"}, ahb_mem);
-    if (plan_mem[0][255:248] == 8'h00) begin
-      $display("BENCH FAIL no plan for test %s", test_name);
-      $finish;
+    if (!directed) begin
+      $readmemh({base, "_plan.hex"}, plan_mem);
+      $readmemh({base, "_cmd.hex"}, cmd_mem);
+      $readmemh({base, "_stage.hex"}, stage_mem);
+      $readmemh({base, "_key.hex"}, key_mem);
+      $readmemh({base, "_ahb.hex"}, ahb_mem);
+      if (plan_mem[0][255:248] == 8'h00) begin
+        $display("BENCH FAIL no plan for test %s", test_name);
+        $finish;
+      end
     end
 
     // bring both domains out of reset
@@ -992,7 +1678,13 @@ module sortie_pcl_tb;
     ahb_hresetn = 1'b1;
     core_ready_wait();
 
-    run_plan();
+    if (directed) directed_start();
+    case (test_name)
+      "hit_clear": hit_clear_run();
+      "port_range": port_range_run();
+      "fabric_command": fabric_command_run();
+      default: run_plan();
+    endcase
     stop_traffic();
     repeat (20) @(negedge core_clk);
     if (slot_allow != 0 || slot_optional != 0) fail("update slots left unused at the end");

@@ -14,14 +14,20 @@ module fakeregfile_64x64 (
 
   logic [63:0] mem [0:63];
 
-  // Return the old row when a read meets a write to the same row on one edge.
+  // Return all X when a read meets a write to the same row on one edge, because the kit promises
+  // nothing for that case. Both clock pins are on core_clk in the design, so the write port's
+  // inputs seen at the read edge are those of the same edge.
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= mem[raddr_in];
+      if (wen_in && waddr_in == raddr_in) begin
+        rdata_out <= 'x;
+      end else begin
+        rdata_out <= mem[raddr_in];
+      end
     end
   end
 
-  // Write only the bits whose mask is set.
+  // Write only the bits whose mask is set
   always_ff @(posedge wclk) begin
     if (wen_in) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
