@@ -45,10 +45,10 @@ and each flow run's outcome is given in its record in ``runs/``.
      - medium
      - Software reads hit-bitmap row 5, and a hit on rule 321 sets bit 1 before a separate clear
        arrives about 30 core cycles later. The clear erases an unread hit.
-     - Read-and-clear is one token: at edge 10 it reads the row and writes zeros, and the old row goes
-       to status.
-     - ``review_ops``: read-and-clear under sustained hits on the same row; every hit is seen exactly
-       once over successive reads.
+     - Read-and-clear is one command in two adjacent update slots with ``key_ready`` low: the first
+       reads the row and the second writes zeros to it, so no hit can land between them (see R3).
+     - ``review_ops`` and ``hit_clear``: read-and-clear under sustained hits on the same row; every hit
+       is seen exactly once over successive reads.
    * - O5
      - medium
      - A rule for VNI 0 exactly and a rule for every tenant stage alike, since the masked key has zero
@@ -133,3 +133,63 @@ and each flow run's outcome is given in its record in ``runs/``.
        or less over the slices.
      - The slice's ``ir`` check with those feed points, and the top's; not run yet, since no level is
        routed.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements raised five more cases. They were worked by
+hand through the plan, and each now has the directed test or run named here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 26 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - A rule with destination ports 1000 to 2000 has its port enable cleared, so its mask equals
+       that of a subtable with ports disabled. INSERT then writes it to the subtable, where a key to
+       port 80 hits it. A bucket rewrite meant to delete a tree rule can be diverted the same way.
+     - INSERT is only for rules that are exact under their mask. Range rules and every bucket
+       rewrite use LEAF_WRITE, which never searches the subtables. The interface guide says so.
+     - ``port_range``: a range rule by LEAF_WRITE beside a subtable with the same mask; port 80
+       misses, 1000, 1500 and 2000 hit, and two rewrites delete it.
+   * - R2
+     - high
+     - A fabric reset drops the request of command A while the core still works on it. The fabric
+       raises command B at once, and A's completion could be taken as B's, so B is lost.
+     - None needed. The core acknowledges only a request that stayed high from capture to
+       completion, and the staging registers are not reset, so A finishes silently and B is then
+       captured and acknowledged. The margin needs two fabric cycles to exceed the crossing bound
+       plus three core cycles, which the specification states.
+     - ``fabric_command``: a one-edge fabric reset 0 to 13 fabric cycles after A's CMD write, at
+       three clock phases and two ways of staging B (84 resets). A is done in full or not at all, B
+       always.
+   * - R3
+     - high
+     - Read-and-clear read and wrote one register-file row on one edge and relied on the old row
+       coming out, which no kit view promises. With new or unknown data the hits are lost for good.
+     - Two adjacent slots, a read and then a clear, so the register file never reads and writes on
+       one edge (an RTL assertion checks it). The project's model of the macro returns X on a
+       same-row read and write.
+     - ``hit_clear`` (fails the old RTL, passes the new), ``make four-state`` (the old RTL returns
+       unknown HITS words).
+   * - R4
+     - medium
+     - The top's drop analysis has power for its own five macros only, so the slices' 52.8 mW of
+       macro power and their cells' power would be missing from the M8 and M9 current.
+     - The sign-off's drop analysis of the top adds each slice copy's power from the slice's own run
+       at its instance, and ``scripts/ir_share.py`` checks that the analysed total includes them.
+     - The top's ``ir`` check and ``make ir-share`` on the whole sign-off runs of both levels.
+   * - R5
+     - medium
+     - The M5-to-M8 via stacks need M7 pads, which could sit on the reserved M7 tracks, while the
+       manufacturability count looked at signal wire only.
+     - The stacks are placed on M7 tracks of the floorplan's grid, which leaves the reserved tracks
+       out, and the manufacturability script counts supply shapes on the reserved tracks as well.
+     - ``make manufacturability`` on the routed top.
+

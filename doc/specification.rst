@@ -421,10 +421,24 @@ Loads on slice outputs are 10 fF and every slice input is driven by a ``BUFx4_AS
 Clock tree
 ----------
 
-The top trunk runs from ``core_clk`` at the middle of the south edge up the spine on M6 and M7 to the
-die center, and branches there four ways to the slice clock pins, which are equally far from it. The
-spine's own sinks hang off the same trunk. Inside a slice the tree runs on M4 and M5. Only the last
-net to each sink may use other layers.
+The top trunk runs from ``core_clk`` at the middle of the south edge up the spine on M6 and M7 to a
+buffer at the die center. From there two arms run north and south to the height of the slice clock
+pins, and each arm branches west and east to a buffer beside one slice's clock pin, so every slice
+pin is the same distance from the center. The spine's own tree is built from the same center
+buffer. Inside a slice the tree runs on M4 and M5. Only the last net to each sink may use other
+layers.
+
+Nearly every pipeline register sits behind one of the hand-instantiated clock gates, and a gate can
+serve up to 200 registers spread over a slice. Built as it is, such a gate sits at a leaf of the
+main tree and drives a second tree as deep as the first, so its registers arrive about 200 ps after
+the free ones. The flow therefore copies every gate that serves more than 24 registers, one copy for
+each compact group of them with the same enable and test enable, makes every gate an ICGx4, and
+builds one tree from the clock pin with the gates, the free registers and the SRAM clock pins as
+its sinks. A gate then drives its group directly. Registers and SRAMs that share a tree net with
+gates get a buffer of their own, and every leaf is then delayed by whole buffers towards the latest
+one. At the top, the spine is balanced against the slices' registers, whose arrival is the slice
+pin's plus the slice's own mean insertion delay, read from its timing views, by delay cells in front
+of the spine tree or of both arms. The arms are then matched to each other.
 
 .. list-table::
    :header-rows: 1
@@ -434,10 +448,10 @@ net to each sink may use other layers.
      - Built to
    * - insertion, block pin to any sink
      - 595 ps
-     - about 245 ps to the slice pins, then the slice
+     - about 260 ps to the slice pins at SS, then the slice
    * - insertion, slice pin to its sinks
      - 350 ps
-     - 350 ps
+     - about 270 ps at SS
    * - skew in a slice
      - 80 ps
      - 60 ps
@@ -446,11 +460,12 @@ net to each sink may use other layers.
      - slice clock pins matched within 10 ps
    * - trunk to a slice pin
      -
-     - 151 um up the spine and about 121 um to each pin
+     - 161 um up the spine, then 83 um to the arm's end and 92 um to each pin
 
 Skew is the spread of propagated clock arrival over a scope's sinks, registers and macro clock pins
 alike, at each corner. With 5% derates, two slices at 60 ps each and pins matched within 10 ps
-keep the block under 100 ps.
+keep the block under 100 ps. The project's clock-tree check (``make clock-tree``) reports that
+spread and the worst pair's skew with the common-path credit, and judges the latter.
 
 Power
 -----

@@ -197,3 +197,17 @@ proc report_corner_slack {} {
     }
   }
 }
+
+# Open a top stage's database with the slice's timing views as well.
+proc open_top_stage {db} {
+  global constraints platform_dir signal_layers clock_layers dont_use_cells
+  set views_dir $::env(VIEWS_DIR)
+  read_db $db
+  read_libraries
+  read_liberty -corner ss $views_dir/pcl_slice_slow.lib
+  read_liberty -corner ff $views_dir/pcl_slice_fast.lib
+  read_constraints $constraints
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_dont_use $dont_use_cells
+}

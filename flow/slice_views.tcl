@@ -57,9 +57,10 @@ switch $view {
     puts "wrote $lef_file"
   }
   slow -
+  typical -
   fast {
     # Load one corner only. With both loaded, every view gets the slow clock-to-output.
-    set tag [dict get {slow SS fast FF} $view]
+    set tag [dict get {slow SS typical TT fast FF} $view]
     foreach vt {LVT RVT SLVT} {
       foreach family [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
                         OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
@@ -86,14 +87,34 @@ switch $view {
       }
     }
     close $channel
+    set ::clock_tree_built 1
     read_constraints $view_sdc
 
-    # time the placed slice
-    source $platform_dir/setRC.tcl
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-    estimate_parasitics -placement
+    # Time the slice with extracted parasitics once it is routed, and with estimates before.
+    set routed 0
+    foreach net [$block getNets] {
+      if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+      }
+    }
+    if {$routed} {
+      extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    } else {
+      source $platform_dir/setRC.tcl
+      set_routing_layers -signal $signal_layers -clock $clock_layers
+      estimate_parasitics -placement
+    }
     report_worst_slack -max
     report_worst_slack -min
+
+    # Write the mean clock arrival at the slice's registers, which the top balances its own
+    # registers against.
+    set latency [mean_clock_arrival core_clk]
+    set channel [open $views_dir/pcl_slice_latency_$view.txt w]
+    puts $channel [format %.1f $latency]
+    close $channel
+    puts [format "mean clock arrival at the registers %.1f ps" $latency]
 
     set lib_file $views_dir/pcl_slice_$view.lib
     write_timing_model -library_name pcl_slice_$view -cell_name pcl_slice $lib_file

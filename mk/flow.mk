@@ -25,9 +25,9 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
 endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 
-# an OpenROAD stage: $(1) level, $(2) stage, $(3) database it starts from
+# an OpenROAD stage: $(1) level, $(2) stage, $(3) database it starts from, $(4) other inputs
 define stage_rules
-$(eval $(call content_stamp,$(BUILD)/$(1)/$(2).sum,$(3) flow/$(2).tcl flow/setup.tcl constraints/$(1).func.sdc))
+$(eval $(call content_stamp,$(BUILD)/$(1)/$(2).sum,$(3) flow/$(2).tcl flow/setup.tcl constraints/$(1).func.sdc $(4)))
 $(BUILD)/$(1)/$(2).sum: $(3)
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
 	@echo "$(2) of $(1)"
@@ -79,3 +79,15 @@ cellcount: $(foreach tables,$(COUNT_TABLES),$(foreach level,$(LEVELS),$(BUILD)/c
 	@tclsh scripts/cell_count.tcl $(BUILD)/cellcount $(COUNT_TABLES) > $(BUILD)/cellcount/cell_count.rst
 	@mv $(BUILD)/cellcount/cell_count.rst runs/cell_count.rst
 	@cat runs/cell_count.rst
+
+# a routing stage, whose log names its router markers: $(1) level, $(2) script, $(3) database it
+# starts from, $(4) database it writes
+define route_rules
+$(eval $(call content_stamp,$(4:.odb=.sum),$(3) flow/$(2).tcl flow/setup.tcl constraints/$(1).func.sdc))
+$(4:.odb=.sum): $(3)
+$(4): $(4:.odb=.sum)
+	@echo "$(2) of $(1)"
+	@LEVEL=$(1) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS) $(OPENROAD) flow/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/$(2).log; exit 1; }
+	@grep -E 'detailed route.*markers' $(BUILD)/$(1)/$(2).log
+endef

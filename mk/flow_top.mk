@@ -5,24 +5,27 @@ VIEWS_DIR := $(BUILD)/slice_views
 TOP_NETLIST ?= $(TOP_DIR)/synth.v
 TOP_OPENROAD := openroad -no_init -exit
 
-# The views come from the stitched and placed slice, which the script refuses unless it is placed.
+# The views come from the routed slice, which the script refuses unless it is placed.
 # They depend on a stamp of its contents, so that they are written again only when it changes.
-SLICE_ODB ?= $(BUILD)/pcl_slice/place.odb
-$(eval $(call content_stamp,$(VIEWS_DIR)/slice.sum,$(SLICE_ODB)))
-$(VIEWS_DIR)/slice.sum: $(SLICE_ODB)
-SLICE_VIEWS := $(VIEWS_DIR)/pcl_slice.lef $(VIEWS_DIR)/pcl_slice_slow.lib $(VIEWS_DIR)/pcl_slice_fast.lib
+SLICE_ODB ?= $(BUILD)/pcl_slice/final.odb
+SLICE_VIEWS := $(VIEWS_DIR)/pcl_slice.lef $(VIEWS_DIR)/pcl_slice_slow.lib $(VIEWS_DIR)/pcl_slice_typical.lib \
+  $(VIEWS_DIR)/pcl_slice_fast.lib
 
-.PHONY: slice-views top-floorplan top-pdn top-place top-picture
+.PHONY: slice-views top-floorplan top-pdn top-place top-cts top-route top-picture
 
 slice-views: $(SLICE_VIEWS)
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-pdn: $(TOP_DIR)/2_pdn.odb
 top-place: $(TOP_DIR)/3_place.odb
+top-cts: $(TOP_DIR)/4_cts.odb
+top-route: $(TOP_DIR)/final.odb
 top-picture: runs/sortie_pcl_place.png
 
 # one OpenROAD session for each view: $(1) view, $(2) file
 define view_rules
-$(2): $(VIEWS_DIR)/slice.sum flow/slice_views.tcl flow/setup.tcl constraints/pcl_slice.func.sdc
+$(eval $(call content_stamp,$(VIEWS_DIR)/$(1).sum,$(SLICE_ODB) flow/slice_views.tcl flow/setup.tcl constraints/pcl_slice.func.sdc))
+$(VIEWS_DIR)/$(1).sum: $(SLICE_ODB)
+$(2): $(VIEWS_DIR)/$(1).sum
 	@mkdir -p $(VIEWS_DIR)
 	@echo "slice view $(1) from $(SLICE_ODB)"
 	@LEVEL=pcl_slice VIEW=$(1) VIEWS_DIR=$(VIEWS_DIR) SLICE_ODB=$(SLICE_ODB) THREADS=$(THREADS) \
@@ -31,11 +34,15 @@ $(2): $(VIEWS_DIR)/slice.sum flow/slice_views.tcl flow/setup.tcl constraints/pcl
 endef
 $(eval $(call view_rules,abstract,$(VIEWS_DIR)/pcl_slice.lef))
 $(eval $(call view_rules,slow,$(VIEWS_DIR)/pcl_slice_slow.lib))
+$(eval $(call view_rules,typical,$(VIEWS_DIR)/pcl_slice_typical.lib))
 $(eval $(call view_rules,fast,$(VIEWS_DIR)/pcl_slice_fast.lib))
 
-# a top stage: $(1) stage, $(2) database, $(3) inputs
+# A top stage: $(1) stage, $(2) database, $(3) inputs. It runs again when the content of its inputs
+# changes, as the slice's stages do.
 define top_stage_rules
-$(TOP_DIR)/$(2): flow/top_$(1).tcl flow/setup.tcl constraints/sortie_pcl.func.sdc $(3)
+$(eval $(call content_stamp,$(TOP_DIR)/$(2).sum,flow/top_$(1).tcl flow/setup.tcl constraints/sortie_pcl.func.sdc $(3)))
+$(TOP_DIR)/$(2).sum: $(3)
+$(TOP_DIR)/$(2): $(TOP_DIR)/$(2).sum
 	@mkdir -p $(TOP_DIR)
 	@echo "top $(1)"
 	@LEVEL=sortie_pcl VIEWS_DIR=$(VIEWS_DIR) NETLIST=$(TOP_NETLIST) THREADS=$(THREADS) \
@@ -46,16 +53,22 @@ $(eval $(call top_stage_rules,floorplan,2_floorplan.odb,$(TOP_NETLIST) $(SLICE_V
 $(eval $(call top_stage_rules,pdn,2_pdn.odb,$(TOP_DIR)/2_floorplan.odb))
 $(eval $(call top_stage_rules,global_place,3_global_place.odb,$(TOP_DIR)/2_scan.odb $(SLICE_VIEWS)))
 $(eval $(call top_stage_rules,place,3_place.odb,$(TOP_DIR)/3_stitch.odb $(SLICE_VIEWS)))
+$(eval $(call top_stage_rules,cts,4_cts.odb,$(TOP_DIR)/3_place.odb $(SLICE_VIEWS) flow/clock.tcl))
 
-# the scan swap and the chains, with the slice's own scripts
+# the scan swap, the chains and routing, with the slice's own scripts
 define top_shared_stage_rules
-$(TOP_DIR)/$(2): flow/$(1).tcl flow/setup.tcl $(3)
+$(eval $(call content_stamp,$(TOP_DIR)/$(2).sum,flow/$(1).tcl flow/setup.tcl constraints/sortie_pcl.func.sdc $(3)))
+$(TOP_DIR)/$(2).sum: $(3)
+$(TOP_DIR)/$(2): $(TOP_DIR)/$(2).sum
 	@echo "top $(1)"
-	@LEVEL=sortie_pcl THREADS=$(THREADS) $(TOP_OPENROAD) flow/$(1).tcl > $(TOP_DIR)/$(1).log 2>&1 \
+	@LEVEL=sortie_pcl VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS) $(TOP_OPENROAD) flow/$(1).tcl > $(TOP_DIR)/$(1).log 2>&1 \
 	  || { tail -n 30 $(TOP_DIR)/$(1).log; exit 1; }
 endef
 $(eval $(call top_shared_stage_rules,scan,2_scan.odb,$(TOP_DIR)/2_pdn.odb))
 $(eval $(call top_shared_stage_rules,stitch,3_stitch.odb,$(TOP_DIR)/3_global_place.odb))
+$(eval $(call top_shared_stage_rules,global_route,5_global_route.odb,$(TOP_DIR)/4_cts.odb $(SLICE_VIEWS)))
+$(eval $(call route_rules,sortie_pcl,detail_route,$(TOP_DIR)/5_global_route.odb,$(TOP_DIR)/6_route.odb))
+$(eval $(call route_rules,sortie_pcl,eco,$(TOP_DIR)/6_route.odb $(SLICE_VIEWS),$(TOP_DIR)/final.odb))
 
 # Picture of the placed top, 1,000 pixels across: the macros, the pins on M4 and M6 and a map of the
 # cell density, since single cells are too small to draw at this scale. The power grid is left out.

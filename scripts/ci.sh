@@ -29,6 +29,7 @@ step() {
 
 threads=${THREADS:-8}
 step top_function signoff run signoff/sortie_pcl.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/top_function
+step four_state make four-state
 step slice_function signoff run signoff/pcl_slice.toml --only lock,design -j "$threads" --out build/ci/slice_function
 step slice_global_place make ci-flow THREADS="$threads"
 step slice_early signoff run signoff/pcl_slice.toml --early build/pcl_slice/global_place.odb -j "$threads" --out build/ci/slice_early

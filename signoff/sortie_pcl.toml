@@ -71,7 +71,7 @@ sdc = ["constraints/sortie_pcl.shift.sdc"]
 name = "pcl_slice"
 lef = "build/slice_views/pcl_slice.lef"
 gds = "build/pcl_slice/final.gds"
-lib = { slow = "build/slice_views/pcl_slice_slow.lib", fast = "build/slice_views/pcl_slice_fast.lib" }
+lib = { slow = "build/slice_views/pcl_slice_slow.lib", typical = "build/slice_views/pcl_slice_typical.lib", fast = "build/slice_views/pcl_slice_fast.lib" }
 
 # kit macros with the project's overwrite models
 [[macro]]
@@ -106,3 +106,34 @@ reason = "scan flops are swapped in and stitched after synthesis"
 workload = "test=workload"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.acknowledge", "u_cdc.request", "u_intake.init_flag"]
+reason = "levels of the command handshake and the core's initialising flag, each into a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_cdc.u_core_reset_sync.stage1", "u_cdc.u_core_up_sync.stage1"]
+modes = ["func"]
+reason = "the core reset pin enters the core through its synchronizer, and the fabric side sees it through one of its own for STATUS.core_down"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cdc.fabric_up"]
+modes = ["func"]
+reason = "the fabric reset, registered in the fabric domain, enters the core through a synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.command", "u_ahb_regs.rule", "u_ahb_regs.mask", "u_ahb_regs.g_key[*].value", "u_ahb_regs.g_data[*].value"]
+to = ["u_update_engine.*"]
+reason = "staging registers, unchanged while a command is pending, captured by the update engine on the edge that the synchronized request enables"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_update_engine.result", "u_update_engine.result_hits"]
+to = ["u_ahb_regs.result", "u_ahb_regs.hits"]
+reason = "command result, held until the next command, captured by the fabric side on the edge that the synchronized acknowledge enables"

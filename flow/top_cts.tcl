@@ -1,0 +1,254 @@
+# Top clock trunk, spine tree and repair
+
+source flow/setup.tcl
+source flow/clock.tcl
+open_top_stage $build_dir/3_place.odb
+apply_padding
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Estimate the trunk's wires on M7, where they run.
+set_wire_rc -clock -layer M7
+
+# Take the slices' clock pins off the core clock. The spine's tree is built first, and the slices
+# then hang on a trunk of their own.
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "pcl_slice"} {
+    lappend slices $inst
+    [$inst findITerm core_clk] disconnect
+  }
+}
+
+# Copy the clock gates so that each drives a compact group of registers, and make them strong
+# enough to drive it without a tree of its own.
+clone_clock_gates 24
+upsize_clock_gates ICGx4_ASAP7_75t_L
+
+# Add a placed buffer with its output on a new clock net, and return the net.
+proc add_clock_buffer {name master x y input_net} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# The trunk starts at the core clock pin on the south edge and runs up the spine to a buffer at the
+# die center. Every spine sink of the core clock moves to that buffer's net, so the spine's tree is
+# built from the center.
+set port_net [[$block findBTerm core_clk] getNet]
+set die [$block getDieArea]
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set center_x [microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+set center_y [microns [expr {([$die yMin] + [$die yMax]) / 2}]]
+set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set trunk_buffer BUFx12f_ASAP7_75t_L
+
+set spine_sinks [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set trunk_net [add_clock_buffer clock_trunk_root $trunk_buffer $pin_x 4.0 $port_net]
+set center_net [add_clock_buffer clock_trunk_center $trunk_buffer $center_x $center_y $trunk_net]
+foreach iterm $spine_sinks {
+  $iterm disconnect
+  $iterm connect $center_net
+}
+detailed_placement
+puts "[llength $spine_sinks] spine sinks moved to the trunk's center"
+
+# Build the spine's trees for both clocks with LVT buffers, for the free registers, the clock gates
+# and the macros. Only the root nets are named, so the gated groups get no second tree.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -clk_nets [list [$center_net getName] fabric_clk] -buf_list $clock_buffers \
+  -root_buf BUFx12f_ASAP7_75t_L -no_insertion_delay -dont_use_dummy_load
+
+# Delay the early leaves of each clock to its latest.
+set_propagated_clock [all_clocks]
+split_mixed_leaves
+balance_clock_sinks core_clk 20.0
+
+# Give the core clock's balance cells and nets their clock's name before the fabric clock's round
+# names its own.
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {[string match clock_balance_* [$object getName]]} {
+    $object rename [regsub {^clock_balance_} [$object getName] clock_balance_core_]
+  }
+}
+balance_clock_sinks fabric_clk 20.0
+
+# From the center, two arms run north and south to the height of the slices' clock pins, and each
+# branches west and east to a buffer beside a slice's clock pin, so every slice pin is the same
+# distance from the center.
+set arm_nets {}
+foreach slice $slices {
+  set pin [[$slice findITerm core_clk] getBBox]
+  set y [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+  if {![dict exists $arm_nets $y]} {
+    set side [expr {$y > $center_y ? "north" : "south"}]
+    dict set arm_nets $y [add_clock_buffer clock_trunk_$side $trunk_buffer $center_x $y $center_net]
+  }
+}
+foreach slice $slices {
+  set iterm [$slice findITerm core_clk]
+  set pin [$iterm getBBox]
+  set y [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+  set x [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+  set inward [expr {$x < $center_x ? 2.0 : -4.0}]
+  set slice_net [add_clock_buffer clock_[$slice getName] $trunk_buffer [expr {$x + $inward}] $y [dict get $arm_nets $y]]
+  $iterm connect $slice_net
+}
+detailed_placement
+
+# The spine tree's roots are what the tree builder put on the center net.
+set spine_roots {}
+foreach iterm [$center_net getITerms] {
+  if {[$iterm isInputSignal] && ![string match clock_trunk_* [[$iterm getInst] getName]]} {
+    lappend spine_roots $iterm
+  }
+}
+puts "[llength $spine_roots] spine tree roots on the center net"
+
+# Time the built tree. Reading the constraints again with the tree marked as built propagates the
+# clocks and moves the port budgets to the mean arrival at the registers.
+set ::clock_tree_built 1
+read_constraints $constraints
+estimate_parasitics -placement
+
+# Balance the spine's registers against the slices' registers, whose clock arrives the slice's own
+# insertion delay after its pin. Delay cells go in front of the spine tree's root while the spine is
+# early, and in front of both arms alike while the slices are.
+set views_dir $::env(VIEWS_DIR)
+set slice_latency [dict create]
+foreach {corner view} {ss slow ff fast} {
+  set channel [open $views_dir/pcl_slice_latency_$view.txt]
+  dict set slice_latency $corner [string trim [read $channel]]
+  close $channel
+}
+
+# Print and return the mean clock arrival at the spine's registers and at the slices' registers, in
+# ps, at each corner.
+proc clock_arrivals {slice_latency slices} {
+  set result [dict create]
+  foreach corner {ss ff} {
+    set spine [mean_clock_arrival core_clk $corner]
+    set pins {}
+    foreach inst $slices {
+      set vertex [lindex [[sta::find_pin [$inst getName]/core_clk] vertices] 0]
+      lappend pins [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] core_clk $corner]]
+    }
+    set slice [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + [dict get $slice_latency $corner]}]
+    puts [format "%s: spine registers %.1f ps, slice registers %.1f ps, slice pins %s" $corner $spine $slice \
+      [join [lmap value $pins {format %.1f $value}]]]
+    dict set result $corner [list $spine $slice]
+  }
+  return $result
+}
+
+set delay_cell BUFx4_ASAP7_75t_L
+set arm_inputs [lmap net [dict values $arm_nets] {
+  set found ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set found [[$iterm getInst] findITerm A]
+    }
+  }
+  set found
+}]
+for {set round 0} {$round < 8} {incr round} {
+  lassign [dict get [clock_arrivals $slice_latency $slices] ss] spine_ss slice_ss
+  if {abs($slice_ss - $spine_ss) < 15.0} break
+  if {$slice_ss > $spine_ss} {
+    # delay the spine tree
+    set late $spine_roots
+  } else {
+    # delay both arms alike
+    set late $arm_inputs
+  }
+  set count [expr {max(1, int(abs($slice_ss - $spine_ss) / 20.0))}]
+  foreach iterm $late {
+    lassign [$iterm getAvgXY] found x y
+    for {set index 0} {$index < $count} {incr index} {
+      set input_net [$iterm getNet]
+      $iterm disconnect
+      set name clock_delay_${round}_${index}_[[$iterm getInst] getName]
+      $iterm connect [add_clock_buffer $name $delay_cell [microns $x] [microns $y] $input_net]
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Match the slices' clock pins: delay an arm whose pins are early against the other's.
+proc arm_arrival {arm_net slices corner} {
+  set arrivals {}
+  foreach inst $slices {
+    set iterm [$inst findITerm core_clk]
+    set branch [net_driver [$iterm getNet]]
+    if {[[[$branch findITerm A] getNet] getName] ne [$arm_net getName]} continue
+    set vertex [lindex [[sta::find_pin [$inst getName]/core_clk] vertices] 0]
+    lappend arrivals [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] core_clk $corner]]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+for {set round 0} {$round < 4} {incr round} {
+  set arms [lsort -real -index 1 [lmap net [dict values $arm_nets] {list $net [arm_arrival $net $slices ss]}]]
+  lassign [lindex $arms 0] early_net early
+  lassign [lindex $arms end] late_net late
+  puts [format "slice arms at %.1f and %.1f ps" $early $late]
+  if {$late - $early < 5.0} break
+  set arm_buffer [net_driver $early_net]
+  set input [$arm_buffer findITerm A]
+  set input_net [$input getNet]
+  $input disconnect
+  lassign [$input getAvgXY] found x y
+  $input connect [add_clock_buffer clock_arm_delay_$round BUFx2_ASAP7_75t_L [microns $x] [microns $y] $input_net]
+  detailed_placement
+  estimate_parasitics -placement
+}
+clock_arrivals $slice_latency $slices
+report_clock_skew
+
+# Repair setup, then hold with the HB delay cells allowed.
+repair_timing -setup -repair_tns 100
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 10 -repair_tns 100
+set_dont_use $dont_use_cells
+
+# legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# check what the next stage needs, and save the tree
+check_constraints
+check_macros
+connect_supplies
+write_db $build_dir/4_cts.odb
+
+# report
+report_corner_slack
+report_clock_skew
+clock_arrivals $slice_latency $slices
+report_design_area
+set reports $build_dir/4_cts
+if {[catch {
+  report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 -format end > $reports.setup.rpt
+  report_checks -path_delay max -scenes ss -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} \
+    -digits 1 >> $reports.setup.rpt
+  report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 -format end > $reports.hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+} message]} {
+  puts $::errorInfo
+  error "reports of the clock tree stage: $message"
+}
+

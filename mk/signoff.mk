@@ -1,0 +1,49 @@
+# Sign-off of every level, the project's own checks, and the hand-off views
+
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF := $(HANDOFF_DIR)/sortie_pcl.gds $(HANDOFF_DIR)/sortie_pcl.lef $(HANDOFF_DIR)/sortie_pcl_slow.lib \
+  $(HANDOFF_DIR)/sortie_pcl_fast.lib $(HANDOFF_DIR)/sortie_pcl.v $(HANDOFF_DIR)/sortie_pcl.spef \
+  $(HANDOFF_DIR)/pcl_slice.spef $(HANDOFF_DIR)/sortie_pcl.sdc
+
+.PHONY: signoff handoff signoff-slice signoff-top
+
+# one session for each hand-off view: $(1) level, $(2) view, $(3) file
+define handoff_rules
+$(3): $(BUILD)/$(1)/final.odb $(SLICE_VIEWS) flow/handoff.tcl flow/setup.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	@echo "hand-off $(2) of $(1)"
+	@LEVEL=$(1) VIEW=$(2) HANDOFF_DIR=$(HANDOFF_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS) \
+	  $(TOP_OPENROAD) flow/handoff.tcl > $(HANDOFF_DIR)/$(1)_$(2).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_DIR)/$(1)_$(2).log; exit 1; }
+endef
+$(eval $(call handoff_rules,sortie_pcl,abstract,$(HANDOFF_DIR)/sortie_pcl.lef $(HANDOFF_DIR)/sortie_pcl.v))
+$(eval $(call handoff_rules,sortie_pcl,slow,$(HANDOFF_DIR)/sortie_pcl_slow.lib))
+$(eval $(call handoff_rules,sortie_pcl,fast,$(HANDOFF_DIR)/sortie_pcl_fast.lib))
+$(eval $(call handoff_rules,sortie_pcl,constraints,$(HANDOFF_DIR)/sortie_pcl.sdc))
+$(eval $(call handoff_rules,sortie_pcl,parasitics,$(HANDOFF_DIR)/sortie_pcl.spef))
+$(eval $(call handoff_rules,pcl_slice,parasitics,$(HANDOFF_DIR)/pcl_slice.spef))
+
+$(HANDOFF_DIR)/sortie_pcl.gds: $(BUILD)/sortie_pcl/final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+handoff: $(HANDOFF)
+	@ls -l $(HANDOFF)
+
+# Run the sign-off command at each level, the slice first, since the top's check of levels reads the
+# slice's run. A level whose run fails still lets the next run, and the target fails at the end.
+signoff-slice: $(BUILD)/pcl_slice/final.odb $(BUILD)/pcl_slice/final.gds
+	signoff run signoff/pcl_slice.toml -j $(THREADS) > $(BUILD)/signoff_pcl_slice.log 2>&1; \
+	  status=$$?; tail -n 3 $(BUILD)/signoff_pcl_slice.log; exit $$status
+
+signoff-top: $(BUILD)/sortie_pcl/final.odb $(BUILD)/sortie_pcl/final.gds
+	signoff run signoff/sortie_pcl.toml -j $(THREADS) > $(BUILD)/signoff_sortie_pcl.log 2>&1; \
+	  status=$$?; tail -n 3 $(BUILD)/signoff_sortie_pcl.log; exit $$status
+
+signoff:
+	@failed=0; \
+	for target in signoff-slice signoff-top handoff checks; do \
+	  $(MAKE) --no-print-directory $$target THREADS=$(THREADS) || { echo "$$target failed"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "make signoff: $$failed targets failed"; \
+	[ $$failed -eq 0 ]
