@@ -19,8 +19,8 @@ read_db $start_db
 set block [ord::get_db_block]
 
 # Route on the level's own layers. Pin access may use M1.
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $build_dir/route.drc.rpt -droute_end_iter 64 -verbose 1
+set_routing_layers -signal $bottom_layer-$top_layer
+detailed_route -output_drc $build_dir/route.drc.rpt -droute_end_iter 64 -verbose 1
 
 # Count the router's markers, which must be none.
 set markers 0

@@ -21,6 +21,11 @@ read_constraints $constraints
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_corner_slack
 
+# Repair setup by threshold flavour alone, which keeps every cell's footprint and pins, so that no
+# wire moves.
+repair_timing -setup -repair_tns 100 -match_cell_footprint -skip_buffering -skip_gate_cloning \
+  -skip_pin_swap -skip_buffer_removal -skip_size_down -skip_last_gasp
+
 # Repair hold with the HB delay cells allowed. Every placed cell is locked, so that only the new
 # buffers move in legalization, and the nets whose pins they touch are routed again.
 global_route -start_incremental
@@ -57,8 +62,8 @@ foreach net [$block getNets] {
 }
 puts "nets to route again: $changed"
 global_route -end_incremental
-detailed_route -bottom_routing_layer M1 -top_routing_layer $top_layer \
-  -output_drc $build_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1
+set_routing_layers -signal M1-$top_layer
+detailed_route -output_drc $build_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1
 
 # Fill the free sites after routing, so that the router's pin access is not crowded.
 filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}

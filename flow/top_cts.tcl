@@ -117,6 +117,39 @@ foreach iterm [$center_net getITerms] {
 }
 puts "[llength $spine_roots] spine tree roots on the center net"
 
+# Return the mean clock arrival at the slice pins that an arm serves, in ps.
+proc arm_arrival {arm_net slices corner} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach inst $slices {
+    set iterm [$inst findITerm core_clk]
+    set branch [net_driver [$iterm getNet]]
+    if {[[[$branch findITerm A] getNet] getName] ne [$arm_net getName]} continue
+    set vertex [lindex [[sta::find_pin [$inst getName]/core_clk] vertices] 0]
+    lappend arrivals [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] core_clk $corner]]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Match the slices' clock pins. Whole buffers overshoot the few ps between the arms, so the early
+# arm's buffer is made weaker a step at a time instead.
+estimate_parasitics -placement
+set weaker {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+            BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+for {set round 0} {$round < 8} {incr round} {
+  set arms [lsort -real -index 1 [lmap net [dict values $arm_nets] {list $net [arm_arrival $net $slices ss]}]]
+  lassign [lindex $arms 0] early_net early
+  lassign [lindex $arms end] late_net late
+  puts [format "slice arms at %.1f and %.1f ps" $early $late]
+  if {$late - $early < 4.0} break
+  set arm_buffer [net_driver $early_net]
+  set step [lsearch -exact $weaker [[$arm_buffer getMaster] getName]]
+  if {$step < 0 || $step == [llength $weaker] - 1} break
+  $arm_buffer swapMaster [$db findMaster [lindex $weaker [expr {$step + 1}]]]
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Time the built tree. Reading the constraints again with the tree marked as built propagates the
 # clocks and moves the port budgets to the mean arrival at the registers.
 set ::clock_tree_built 1
@@ -187,33 +220,6 @@ for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
 }
 
-# Match the slices' clock pins: delay an arm whose pins are early against the other's.
-proc arm_arrival {arm_net slices corner} {
-  set arrivals {}
-  foreach inst $slices {
-    set iterm [$inst findITerm core_clk]
-    set branch [net_driver [$iterm getNet]]
-    if {[[[$branch findITerm A] getNet] getName] ne [$arm_net getName]} continue
-    set vertex [lindex [[sta::find_pin [$inst getName]/core_clk] vertices] 0]
-    lappend arrivals [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] core_clk $corner]]
-  }
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-for {set round 0} {$round < 4} {incr round} {
-  set arms [lsort -real -index 1 [lmap net [dict values $arm_nets] {list $net [arm_arrival $net $slices ss]}]]
-  lassign [lindex $arms 0] early_net early
-  lassign [lindex $arms end] late_net late
-  puts [format "slice arms at %.1f and %.1f ps" $early $late]
-  if {$late - $early < 5.0} break
-  set arm_buffer [net_driver $early_net]
-  set input [$arm_buffer findITerm A]
-  set input_net [$input getNet]
-  $input disconnect
-  lassign [$input getAvgXY] found x y
-  $input connect [add_clock_buffer clock_arm_delay_$round BUFx2_ASAP7_75t_L [microns $x] [microns $y] $input_net]
-  detailed_placement
-  estimate_parasitics -placement
-}
 clock_arrivals $slice_latency $slices
 report_clock_skew
 

@@ -49,19 +49,11 @@ flat-timing:
 ir-share:
 	@$(PYTHON) scripts/ir_share.py
 
-# Two pairs of small reports in the form of signoff's: one within every share, and one with the
-# slice over 1% on VDD, the sum over 3% and the slices' power left out of the top.
-IR_CASES := $(CHECKS_DIR)/cases
+# Two pairs of small reports in the form of signoff's, in tests/cases/ir_share: one within every
+# share, and one with the slice over 1% on VDD, the sum over 3% and the slices' power left out of the
+# top. The second must fail.
+IR_CASES := tests/cases/ir_share
 ir-share-cases:
-	@mkdir -p $(IR_CASES)
-	@printf '%s\n' '{"checks": {"ir": {"items": [{"name": "drop/VDD", "status": "pass", "text": "0.82 % (at most 1), 5.2 mV"}, {"name": "drop/VSS", "status": "pass", "text": "0.61 % (at most 1), 3.8 mV"}]}, "power": {"figures": {"power_mw": {"value": 25.0}}}}}' \
-	  > $(IR_CASES)/good_slice.json
-	@printf '%s\n' '{"checks": {"ir": {"items": [{"name": "drop/VDD", "status": "pass", "text": "1.7 % (at most 2), 10.7 mV"}, {"name": "drop/VSS", "status": "pass", "text": "1.2 % (at most 2), 7.6 mV"}]}, "power": {"figures": {"power_mw": {"value": 150.0}, "macro_power_mw": {"value": 112.9}}, "notes": ["each pcl_slice counts with the 25 mW of its own run"]}}}' \
-	  > $(IR_CASES)/good_top.json
-	@printf '%s\n' '{"checks": {"ir": {"items": [{"name": "drop/VDD", "status": "pass", "text": "1.4 % (at most 1), 8.8 mV"}, {"name": "drop/VSS", "status": "pass", "text": "0.61 % (at most 1), 3.8 mV"}]}, "power": {"figures": {"power_mw": {"value": 25.0}}}}}' \
-	  > $(IR_CASES)/bad_slice.json
-	@printf '%s\n' '{"checks": {"ir": {"items": [{"name": "drop/VDD", "status": "pass", "text": "1.7 % (at most 2), 10.7 mV"}, {"name": "drop/VSS", "status": "pass", "text": "1.2 % (at most 2), 7.6 mV"}]}, "power": {"figures": {"power_mw": {"value": 50.0}, "macro_power_mw": {"value": 12.9}}}}}' \
-	  > $(IR_CASES)/bad_top.json
 	$(PYTHON) scripts/ir_share.py --slice $(IR_CASES)/good_slice.json --top $(IR_CASES)/good_top.json
 	! $(PYTHON) scripts/ir_share.py --slice $(IR_CASES)/bad_slice.json --top $(IR_CASES)/bad_top.json
 
@@ -84,6 +76,8 @@ checks:
 	  done; \
 	done; \
 	$(MAKE) --no-print-directory ir-share || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory scan-shift-final || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory four-state || failed=$$((failed + 1)); \
 	echo "checks: $$failed failing"; \
 	[ $$failed -eq 0 ]
 

@@ -1,19 +1,23 @@
 # Top level: slice views, floorplan, power grid and placement
 
 TOP_DIR := $(BUILD)/sortie_pcl
-VIEWS_DIR := $(BUILD)/slice_views
 TOP_NETLIST ?= $(TOP_DIR)/synth.v
 TOP_OPENROAD := openroad -no_init -exit
 
-# The views come from the routed slice, which the script refuses unless it is placed.
-# They depend on a stamp of its contents, so that they are written again only when it changes.
-SLICE_ODB ?= $(BUILD)/pcl_slice/final.odb
+# The top is built on views of the slice taken after its clock tree, so that it can start while the
+# slice is routed, and its tree is balanced to the slice's insertion delay there. The sign-off, the
+# flat timing and the hand-off read the views of the routed slice. Each set depends on a stamp of its
+# database's contents, so that it is written again only when that changes.
+VIEWS_DIR := $(BUILD)/views_cts
+SLICE_ODB := $(BUILD)/pcl_slice/cts.odb
+FINAL_VIEWS_DIR := $(BUILD)/slice_views
 SLICE_VIEWS := $(VIEWS_DIR)/pcl_slice.lef $(VIEWS_DIR)/pcl_slice_slow.lib $(VIEWS_DIR)/pcl_slice_typical.lib \
   $(VIEWS_DIR)/pcl_slice_fast.lib
+FINAL_SLICE_VIEWS := $(subst $(VIEWS_DIR),$(FINAL_VIEWS_DIR),$(SLICE_VIEWS))
 
 .PHONY: slice-views top-floorplan top-pdn top-place top-cts top-route top-picture
 
-slice-views: $(SLICE_VIEWS)
+slice-views: $(FINAL_SLICE_VIEWS)
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-pdn: $(TOP_DIR)/2_pdn.odb
 top-place: $(TOP_DIR)/3_place.odb
@@ -21,21 +25,19 @@ top-cts: $(TOP_DIR)/4_cts.odb
 top-route: $(TOP_DIR)/final.odb
 top-picture: runs/sortie_pcl_place.png
 
-# one OpenROAD session for each view: $(1) view, $(2) file
+# one OpenROAD session for each view: $(1) view, $(2) folder, $(3) slice database
 define view_rules
-$(eval $(call content_stamp,$(VIEWS_DIR)/$(1).sum,$(SLICE_ODB) flow/slice_views.tcl flow/setup.tcl constraints/pcl_slice.func.sdc))
-$(VIEWS_DIR)/$(1).sum: $(SLICE_ODB)
-$(2): $(VIEWS_DIR)/$(1).sum
-	@mkdir -p $(VIEWS_DIR)
-	@echo "slice view $(1) from $(SLICE_ODB)"
-	@LEVEL=pcl_slice VIEW=$(1) VIEWS_DIR=$(VIEWS_DIR) SLICE_ODB=$(SLICE_ODB) THREADS=$(THREADS) \
-	  $(TOP_OPENROAD) flow/slice_views.tcl > $(VIEWS_DIR)/$(1).log 2>&1 \
-	  || { tail -n 20 $(VIEWS_DIR)/$(1).log; exit 1; }
+$(eval $(call content_stamp,$(2)/$(1).sum,$(3) flow/slice_views.tcl flow/setup.tcl constraints/pcl_slice.func.sdc))
+$(2)/$(1).sum: $(3)
+$(2)/$(if $(filter abstract,$(1)),pcl_slice.lef,pcl_slice_$(1).lib): $(2)/$(1).sum
+	@mkdir -p $(2)
+	@echo "slice view $(1) from $(3)"
+	@LEVEL=pcl_slice VIEW=$(1) VIEWS_DIR=$(2) SLICE_ODB=$(3) THREADS=$(THREADS) \
+	  $(TOP_OPENROAD) flow/slice_views.tcl > $(2)/$(1).log 2>&1 \
+	  || { tail -n 20 $(2)/$(1).log; exit 1; }
 endef
-$(eval $(call view_rules,abstract,$(VIEWS_DIR)/pcl_slice.lef))
-$(eval $(call view_rules,slow,$(VIEWS_DIR)/pcl_slice_slow.lib))
-$(eval $(call view_rules,typical,$(VIEWS_DIR)/pcl_slice_typical.lib))
-$(eval $(call view_rules,fast,$(VIEWS_DIR)/pcl_slice_fast.lib))
+$(foreach view,abstract slow typical fast,$(eval $(call view_rules,$(view),$(VIEWS_DIR),$(SLICE_ODB))))
+$(foreach view,abstract slow typical fast,$(eval $(call view_rules,$(view),$(FINAL_VIEWS_DIR),$(BUILD)/pcl_slice/final.odb)))
 
 # A top stage: $(1) stage, $(2) database, $(3) inputs. It runs again when the content of its inputs
 # changes, as the slice's stages do.
@@ -94,3 +96,9 @@ runs/sortie_pcl_place.png: $(TOP_DIR)/3_place.odb
 	@xvfb-run -a openroad -no_init -gui -exit $(TOP_DIR)/picture.tcl > $(TOP_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(TOP_DIR)/picture.log; exit 1; }
 	@test -s $@ || { echo "no picture written"; exit 1; }
+
+# Feed points of the slice's drop analysis, where the top's via stacks land on its straps. The file
+# is committed, since the slice's sign-off reads it; write it again when the top's grid changes.
+.PHONY: feed-points
+feed-points: $(TOP_DIR)/2_pdn.odb
+	@THREADS=$(THREADS) $(TOP_OPENROAD) scripts/slice_feed_points.tcl

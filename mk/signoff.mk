@@ -9,10 +9,10 @@ HANDOFF := $(HANDOFF_DIR)/sortie_pcl.gds $(HANDOFF_DIR)/sortie_pcl.lef $(HANDOFF
 
 # one session for each hand-off view: $(1) level, $(2) view, $(3) file
 define handoff_rules
-$(3): $(BUILD)/$(1)/final.odb $(SLICE_VIEWS) flow/handoff.tcl flow/setup.tcl
+$(3): $(BUILD)/$(1)/final.odb $(FINAL_SLICE_VIEWS) flow/handoff.tcl flow/setup.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	@echo "hand-off $(2) of $(1)"
-	@LEVEL=$(1) VIEW=$(2) HANDOFF_DIR=$(HANDOFF_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS) \
+	@LEVEL=$(1) VIEW=$(2) HANDOFF_DIR=$(HANDOFF_DIR) VIEWS_DIR=$(FINAL_VIEWS_DIR) THREADS=$(THREADS) \
 	  $(TOP_OPENROAD) flow/handoff.tcl > $(HANDOFF_DIR)/$(1)_$(2).log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_DIR)/$(1)_$(2).log; exit 1; }
 endef

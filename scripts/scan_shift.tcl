@@ -25,11 +25,11 @@ proc chain_lengths {file} {
 # The top's chains 8s+c run through chain c of slice s.
 switch $level {
   pcl_slice {
-    set placed_db $build_dir/place.odb
+    set placed_db $build_dir/[expr {[info exists ::env(STAGE)] && $::env(STAGE) eq "final" ? "final" : "place"}].odb
     set lengths [chain_lengths $build_dir/chains.txt]
   }
   sortie_pcl {
-    set placed_db $build_dir/3_place.odb
+    set placed_db $build_dir/[expr {[info exists ::env(STAGE)] && $::env(STAGE) eq "final" ? "final" : "3_place"}].odb
     set slice_lengths [chain_lengths build/pcl_slice/chains.txt]
     set lengths [dict create]
     foreach slice {0 1 2 3} {

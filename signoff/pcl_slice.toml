@@ -1,4 +1,4 @@
-include = "signoff/pcl_slice.limits.toml"
+include = ["signoff/pcl_slice.limits.toml", "signoff/pcl_slice.feeds.toml"]
 design = "designs/pcl_slice.json"
 
 [files]
