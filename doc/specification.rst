@@ -467,6 +467,17 @@ alike, at each corner. With 5% derates, two slices at 60 ps each and pins matche
 keep the block under 100 ps. The project's clock-tree check (``make clock-tree``) reports that
 spread and the worst pair's skew with the common-path credit, and judges the latter.
 
+Routing
+-------
+
+A slice routes on M1 to M5 and the top on M1 to M7, with the clock tree's nets steered to their
+layers by the global router. The global router keeps 10% of every layer in reserve, since the kit's
+25% left a few edges at the SRAM pin edges overflowing at 25% average use. Hold is repaired with the
+clock tree, on placement parasitics, and again on the routed database with extracted parasitics
+where a miss exceeds 10 ps. That repair adds delay cells with every other cell locked and routes the
+level again from the start, because an incremental route of the touched nets on a routed database
+did not converge.
+
 Power
 -----
 

@@ -26,9 +26,13 @@ report_corner_slack
 repair_timing -setup -repair_tns 100 -match_cell_footprint -skip_buffering -skip_gate_cloning \
   -skip_pin_swap -skip_buffer_removal -skip_size_down -skip_last_gasp
 
-# Repair hold with the HB delay cells allowed. Every placed cell is locked, so that only the new
-# buffers move in legalization, and the nets whose pins they touch are routed again.
-global_route -start_incremental
+# Repair hold with the HB delay cells allowed, with every placed cell locked so that only the new
+# buffers move in legalization. A level whose hold misses are all within 10 ps is left as routed,
+# because the repair means routing it again from the start, over an hour at the top, and the
+# sign-off's own extraction then judges those few ps.
+set worst_hold [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]],
+                          [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]])}]
+puts [format "worst hold slack %.1f ps" $worst_hold]
 set placed {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -36,37 +40,38 @@ foreach inst [$block getInsts] {
     lappend placed $inst
   }
 }
-set before [dict create]
-foreach net [$block getNets] {
-  dict set before [$net getName] [llength [$net getITerms]]
+set cells_before [llength [$block getInsts]]
+if {$worst_hold < -10.0} {
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+  repair_timing -hold -hold_margin 5 -repair_tns 100
+  set_dont_use $dont_use_cells
 }
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 5 -repair_tns 100
-set_dont_use $dont_use_cells
 detailed_placement
 foreach inst $placed {
   $inst setPlacementStatus PLACED
 }
+set added [expr {[llength [$block getInsts]] - $cells_before}]
+puts "hold repair added $added cells"
 
-# Take the wires off every net whose pins changed, and route those nets again.
-set changed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] != [llength [$net getITerms]]} {
-    if {[$net getWire] ne "NULL"} {
+# Route the whole level again where cells were added. An incremental route of the touched nets on
+# the routed slice left the detailed router with 400,000 markers, so the wires of every net go and
+# both routers run as in the routing stages.
+if {$added > 0} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    incr changed
   }
+  set_global_routing_layer_adjustment $signal_layers 0.10
+  global_route -congestion_report_file $build_dir/eco.congestion.rpt
+  set_routing_layers -signal M1-$top_layer
+  detailed_route -output_drc $build_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1
+  write_db $build_dir/eco_route.odb
 }
-puts "nets to route again: $changed"
-global_route -end_incremental
-set_routing_layers -signal M1-$top_layer
-detailed_route -output_drc $build_dir/eco.drc.rpt -droute_end_iter 64 -verbose 1
 
-# Fill the free sites after routing, so that the router's pin access is not crowded.
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+# Fill the free sites after routing, so that the router's pin access is not crowded. Each threshold
+# flavour has its own implant layer, so the fillers of all three are offered.
+filler_placement [concat {*}[lmap flavour {L R SL} {list FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour}]]
 check_placement -verbose
 connect_supplies
 

@@ -54,8 +54,19 @@ slice-congestion: $(BUILD)/pcl_slice/place.odb
 
 # layout picture of the placed slice
 slice-picture: $(BUILD)/pcl_slice/place.odb
-	@LEVEL=pcl_slice xvfb-run -a -s "-screen 0 1920x1200x24" openroad -no_init -gui -exit scripts/layout_picture.tcl \
+	@PICTURE_DB=$< PICTURE=runs/pcl_slice_placed.png PICTURE_LAYERS="M4 M5" \
+	  xvfb-run -a -s "-screen 0 1920x1200x24" openroad -no_init -gui -exit scripts/layout_picture.tcl \
 	  > $(BUILD)/pcl_slice/picture.log 2>&1 || { tail -n 20 $(BUILD)/pcl_slice/picture.log; exit 1; }
+
+# pictures of the routed levels, with their upper layers
+.PHONY: routed-pictures
+routed-pictures: $(BUILD)/pcl_slice/final.odb $(BUILD)/sortie_pcl/final.odb
+	@PICTURE_DB=$(BUILD)/pcl_slice/final.odb PICTURE=runs/pcl_slice_routed.png PICTURE_LAYERS="M4 M5" \
+	  xvfb-run -a -s "-screen 0 1920x1200x24" openroad -no_init -gui -exit scripts/layout_picture.tcl \
+	  > $(BUILD)/pcl_slice/picture.log 2>&1 || { tail -n 20 $(BUILD)/pcl_slice/picture.log; exit 1; }
+	@PICTURE_DB=$(BUILD)/sortie_pcl/final.odb PICTURE=runs/sortie_pcl_routed.png PICTURE_LAYERS="M6 M7" \
+	  xvfb-run -a -s "-screen 0 1920x1200x24" openroad -no_init -gui -exit scripts/layout_picture.tcl \
+	  > $(BUILD)/sortie_pcl/picture.log 2>&1 || { tail -n 20 $(BUILD)/sortie_pcl/picture.log; exit 1; }
 
 # Cell count at two, three and four subtables, from a copy of the package with the value changed
 COUNT_TABLES := 2 3 4

@@ -7,54 +7,53 @@ three CRC-indexed tuple subtables in parallel; a spine between them broadcasts k
 answers, reads the action table and takes table updates over AHB-Lite. The block is built for ASAP7
 at the SS corner (0.63 V, 100 C) with 45 SRAM macros.
 
-![Placed top level: four slices in the quadrants, the action macros in the spine](runs/sortie_pcl_place.png)
+![Routed top level: four slices in the quadrants, the action macros in the spine](runs/sortie_pcl_routed.png)
 
-The design is not signed off. Both levels are placed; clock trees, routing, GDS and the sign-off
-runs of the layout come next.
+The design is not signed off. STATUS_LINE
+
+RTL freeze: the RTL is frozen at commit 11bd9a1. A later RTL change needs a reason from a report, a
+review or a failing test, and is recorded in `runs/`.
 
 ## Targets and results
 
-Figures at placement use estimated wires and ideal clocks; nothing is routed yet. A figure names
-the run that gave it, and each run record in `runs/` gives the commit.
+A figure names the run that gave it; each run record in `runs/` says what was run and what was not.
+SRAM timing rests on the kit's typical-only views with a 10% derate, so every figure that crosses an
+SRAM is an estimate.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C | 943 ps | slice placed WNS +1.7 ps, top placed WNS +71.7 ps, TNS 0 at both | `runs/slice-floorplan.rst` (run 7), `runs/sortie_pcl_place_make.rst` |
-| Lookup rate | at least 1,060 M/s | 1,060.4 M/s | `signoff --only bench`, `+test=workload` |
-| Key to result | at most 14 cycles | 11 cycles | same |
-| Cells as placed | about 94,000 | 58,135 at synthesis (8,936 a slice, 22,391 at the top) | `runs/cell_count.rst` |
-| SRAM macros | 45 | 45 | same |
-| Slice starting utilization | 50% | 50.0% at the start, 50.6% placed | `make check-slice`, `runs/slice-floorplan.rst` |
-| SLVT share | at most 25% of cells | slice 3 of 9,800 cells (0.03%); the top is not counted yet | `runs/slice-floorplan.rst` |
-| Clock insertion | 595 ps block, 350 ps slice | not built yet | |
-| Clock skew | 80 ps slice, 100 ps block | not built yet | |
-| Static IR drop | 1% slice, 2% top | not analysed yet | |
-| Manufacturability counts | all zero | not routed yet | |
-| Line and branch coverage | at least 90% | 100% and 100% | `signoff --only coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100% and 75% | `signoff --only mutants` |
+TARGET_ROWS
+
+Open items, with their figures, are listed in `signoff/pending`.
 
 ## Using the repository
 
 | Command | What it does |
 | --- | --- |
-| `.ci/run` (runs `make ci`) | the CI test command: function checks of the sign-off, the slice flow through global placement, the early constraint checks of both levels and the floorplan check |
+| `.ci/run` (runs `make ci`) | the CI test command: function checks of the sign-off with coverage and mutants, the four-state simulation, the slice flow through global placement, the early constraint checks of both levels and the floorplan check |
 | `make bench` | every testbench run on the RTL, with the project's own macro models |
+| `make four-state` | the four-state simulation in Icarus after reset |
 | `make cases` | checks the reference model and regenerates `tests/cases/` |
 | `make synth` | synthesis of both levels |
-| `make place` | the slice through detailed placement |
-| `make top-place` | slice views, then the top through detailed placement |
+| `make slice-route` | the slice through clock tree, routing and the hold ECO |
+| `make top-route` | slice views, then the top from floorplan to the routed database |
+| `make slice-gds top-gds` | stream both levels |
+| `make signoff` | the sign-off command at both levels, the hand-off views and the project's own checks |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlists, SPEF and SDC in `build/handoff/` |
+| `make checks` | manufacturability, clock tree, cell mix, flat timing, IR share, scan shift and four-state |
 | `make cellcount` | synthesis at two, three and four subtables, and the count table |
 
 Tools the project needs, all on the machine image: `signoff` (the project's sign-off; only SIGNOFF
-PASS is signed off), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Python 3, and the
-OpenROAD flow scripts' ASAP7 platform files in `$FLOW_HOME/platforms/asap7`, read where they lie.
+PASS is signed off), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout
+with its Python module, Python 3, and the OpenROAD flow scripts' ASAP7 platform files and stream
+script in `$FLOW_HOME`, read where they lie.
 
 ## Layout of the repository
 
 | Folder | Contents |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; `pcl_pkg.sv` holds the formats and sizes |
-| `tb/` | top-level testbench, the project's models of the five kit macros and of the clock gate cell |
+| `tb/` | top-level testbench, the four-state bench, the project's models of the five kit macros and of the clock gate cell |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
