@@ -73,7 +73,8 @@
       "+test=match_logic",
       "+test=hit_clear",
       "+test=fabric_command",
-      "+test=port_range"
+      "+test=port_range",
+      "+test=tree_cuts"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,7 +1,7 @@
 # Reference model, cases and testbench
 
 BENCH_DIR := $(BUILD)/bench
-BENCH_TESTS := workload updates core_reset fabric_reset ahb_errors review_ops review_limits match_logic hit_clear fabric_command port_range
+BENCH_TESTS := workload updates core_reset fabric_reset ahb_errors review_ops review_limits match_logic hit_clear fabric_command port_range tree_cuts
 BENCH_PERIOD_NS ?= 0.943
 BENCH_RTL := rtl/pcl_pkg.sv $(filter-out rtl/pcl_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_TB := tb/sortie_pcl_tb.sv $(sort $(wildcard tb/pcl_tb_*.sv))

@@ -2,7 +2,9 @@ Runs
 ====
 
 One row per run that decided something. WNS and TNS are setup at SS and hold is at FF, in ps, with
-ideal clocks before the clock tree. Area is standard-cell area. Overflow is the global router's
+ideal clocks before the clock tree, propagated clocks after it, estimated wires up to global route
+and extracted ones after detailed route. Area is standard-cell area unless the row says otherwise.
+Overflow is the global router's
 count on the placed design (the slice's floorplan runs 1 to 3 give its total overflow, the later ones
 the overflowing edges of its report, which agree within a few per cent). Each run has its own
 record; the slice's floorplan runs share ``slice-floorplan``.
@@ -190,3 +192,48 @@ record; the slice's floorplan runs share ``slice-floorplan``.
      -
      -
      - 4,262
+   * - ``slice-clock-tree``, run 4
+     - slice
+     - clock tree
+     - +3.2
+     - 0
+     - +8.4
+     -
+     -
+     - 11,749 (design area with macros)
+   * - ``pcl_slice_route``, global route
+     - slice
+     - global route
+     - -74.5
+     - -637.9
+     - -105.9
+     - 0
+     -
+     - 11,858 (design area with macros)
+   * - ``pcl_slice_route``, detailed route
+     - slice
+     - detailed route, extracted
+     - +82.2
+     - 0
+     - -35.3 (SS), -25.7 (FF)
+     - 0
+     - 0
+     -
+   * - ``sortie_pcl_cts``, run 3
+     - top
+     - clock tree
+     - +2.1
+     - 0
+     - +7.8
+     -
+     -
+     - 110,901 (design area with slices and macros)
+   * - ``sortie_pcl_cts``, global route
+     - top
+     - global route
+     - -18.2
+     - -369.0
+     - -5.6
+     - 0
+     -
+     - 110,932 (design area with slices and macros)

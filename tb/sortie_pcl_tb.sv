@@ -1648,6 +1648,152 @@ module sortie_pcl_tb;
              iteration - carried);
   endtask
 
+  // key bit at a position of a cut field, or -1 above the field
+  function automatic int field_bit(input int code, input int position);
+    case (code)
+      0: return position < 24 ? 104 + position : -1;
+      1: return position < 32 ? 72 + position : -1;
+      2: return position < 32 ? 40 + position : -1;
+      3: return position < 16 ? 24 + position : -1;
+      4: return position < 16 ? 8 + position : -1;
+      5: return position < 8 ? position : -1;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic string field_name(input int code);
+    case (code)
+      0: return "VNI";
+      1: return "source";
+      2: return "destination";
+      3: return "source port";
+      4: return "destination port";
+      5: return "protocol";
+      default: return "zero";
+    endcase
+  endfunction
+
+  // cut 0 of width 8 to 15 beside a cut 1 of width 0, at the root and at the node of every slice
+  task automatic tree_cuts_run();
+    localparam int SWEEP = 25;
+    localparam int SETTINGS = SWEEP + 4;
+    int top_root_field [0:3] = '{0, 5, 3, 4};
+    int top_root_offset [0:3] = '{16, 0, 8, 8};
+    int top_node_field [0:3] = '{5, 0, 4, 3};
+    int top_node_offset [0:3] = '{0, 16, 8, 8};
+    bit leaf_written [0:3][0:255];
+    int leaves_written;
+    int keys_sent;
+
+    // every leaf that a key reaches holds one rule that matches any key, with the leaf in its ID
+    start_case("setup");
+    default_write(64'hDEF0_0000_0000_5555);
+    for (int s = 0; s < 4; s++) begin
+      for (int l = 0; l < 256; l++) leaf_written[s][l] = 1'b0;
+    end
+    leaves_written = 0;
+    keys_sent = 0;
+
+    for (int s = 0; s < 4; s++) begin
+      for (int i = 0; i < SETTINGS; i++) begin
+        int root_field;
+        int root_offset;
+        int node_field;
+        int node_offset;
+        int root_bit;
+        int node_bit;
+        logic [31:0] root_cut;
+        logic [31:0] node_cut [0:1];
+        logic [127:0] template;
+        logic [127:0] keys [0:3];
+        int nodes [0:1];
+        int leaves [0:3];
+        bit distinct;
+        int tries;
+
+        // sweep one address over every offset that keeps bit 7 inside it, then the top of each field
+        if (i < SWEEP) begin
+          root_field = s % 2 == 0 ? 1 : 2;
+          node_field = 3 - root_field;
+          root_offset = i;
+          node_offset = (7 * i + 3) % SWEEP;
+        end else begin
+          root_field = top_root_field[i - SWEEP];
+          root_offset = top_root_offset[i - SWEEP];
+          node_field = top_node_field[i - SWEEP];
+          node_offset = top_node_offset[i - SWEEP];
+        end
+        root_bit = field_bit(root_field, root_offset + 7);
+        node_bit = field_bit(node_field, node_offset + 7);
+        case_name = $sformatf("slice %0d, root %s at %0d, node %s at %0d", s, field_name(root_field), root_offset,
+                              field_name(node_field), node_offset);
+
+        // four keys that differ only in bit 7 of each cut 0
+        root_cut = cut_settings($urandom_range(0, 255), root_field, root_offset, 8 + i % 8, $urandom_range(0, 7),
+                                $urandom_range(0, 31), 0);
+        template = random_key();
+        for (int j = 0; j < 4; j++) begin
+          keys[j] = template;
+          keys[j][root_bit] = j[1];
+          keys[j][node_bit] = j[0];
+        end
+        for (int a = 0; a < 2; a++) begin
+          nodes[a] = int'(cut_index(root_cut, keys[2 * a]));
+          if (cut_index(root_cut, keys[2 * a + 1]) != 8'(nodes[a])) fail("node cut bit moves the root index");
+        end
+        if (nodes[1] != (nodes[0] ^ 128)) fail($sformatf("nodes %0d and %0d are not 128 apart", nodes[0], nodes[1]));
+
+        // give the two nodes bases that send the four keys to four leaves
+        tries = 0;
+        do begin
+          for (int a = 0; a < 2; a++) begin
+            node_cut[a] = cut_settings($urandom_range(0, 255), node_field, node_offset, 8 + (i + 3) % 8,
+                                       $urandom_range(0, 7), $urandom_range(0, 31), 0);
+          end
+          for (int j = 0; j < 4; j++) leaves[j] = int'(cut_index(node_cut[j / 2], keys[j]));
+          distinct = 1'b1;
+          for (int j = 0; j < 4; j++) begin
+            for (int k = j + 1; k < 4; k++) distinct &= leaves[j] != leaves[k];
+          end
+          tries++;
+        end while (!distinct && tries < 100);
+        if (!distinct) fail("no node bases found that separate the leaves");
+
+        // write the root cut, both nodes and the leaves not yet written
+        stage_data({352'd0, root_cut}, 1);
+        command(cmd_word(OP_ROOT_WRITE, s, 0, 0), 32'd0);
+        for (int a = 0; a < 2; a++) begin
+          stage_data({320'd0, 1'b1, 7'd0, 24'd0, node_cut[a]}, 2);
+          command(cmd_word(OP_NODE_WRITE, s, 0, nodes[a]), 32'd0);
+        end
+        for (int j = 0; j < 4; j++) begin
+          if (!leaf_written[s][leaves[j]]) begin
+            stage_data({192'd0, range_rule(16'(100 + s), 12'(256 * s + leaves[j]), 32'd0, 6'd0, 32'd0, 6'd0, 16'd0,
+                                           16'hFFFF, 16'd0, 16'hFFFF, 8'd0, 1'b1)}, 12);
+            command(cmd_word(OP_LEAF_WRITE, s, 0, leaves[j]), 32'd0);
+            leaf_written[s][leaves[j]] = 1'b1;
+            leaves_written++;
+          end
+        end
+
+        // Expect the rule of the leaf, because earlier slices hold only lower priorities and later
+        // slices have no valid node yet. Actions stay zero from initialisation.
+        for (int j = 0; j < 4; j++) begin
+          logic [79:0] expected;
+          expected = outcome(1'b1, 12'(256 * s + leaves[j]), 64'd0);
+          put_key(j, keys[j], expected, expected);
+        end
+        set_traffic(0, 4, 8'd0);
+        wait_pass(0);
+        stop_traffic();
+        keys_sent += 4;
+      end
+      $display("slice %0d: %0d cut settings, %0d keys, %0d leaves written so far", s, SETTINGS, 4 * SETTINGS,
+               leaves_written);
+    end
+    $display("%0d keys checked against the leaves of their cuts", keys_sent);
+  endtask
+
   // run the plan
 
   initial begin
@@ -1658,7 +1804,8 @@ module sortie_pcl_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("max_fails=%d", max_fails));
-    directed = test_name == "hit_clear" || test_name == "port_range" || test_name == "fabric_command";
+    directed = test_name == "hit_clear" || test_name == "port_range" || test_name == "fabric_command" ||
+               test_name == "tree_cuts";
     base = {"tests/cases/", test_name};
     $display("test %s, core_clk %0d ps, fabric_clk 2500 ps", test_name, core_low_ps + core_high_ps);
     if (!directed) begin
@@ -1683,6 +1830,7 @@ module sortie_pcl_tb;
       "hit_clear": hit_clear_run();
       "port_range": port_range_run();
       "fabric_command": fabric_command_run();
+      "tree_cuts": tree_cuts_run();
       default: run_plan();
     endcase
     stop_traffic();
