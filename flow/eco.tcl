@@ -88,6 +88,17 @@ puts "detailed route after hold repair: $markers markers"
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_corner_slack
 
+# Give every net that shares its name with an instance a name of its own, since a Verilog netlist
+# cannot hold both. The clock tree's added buffers and clock gate copies name their nets so.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/final.v

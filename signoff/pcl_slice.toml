@@ -25,7 +25,15 @@ sdc = ["constraints/pcl_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/pcl_slice.shift.sdc"]
 
-# kit macros with the project's overwrite models
+# kit macros with the project's overwrite models, the spine's two for the top's bench
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]
