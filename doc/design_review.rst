@@ -100,7 +100,8 @@ and each flow run's outcome is given in its record in ``runs/``.
        compare banks and range comparators; the outline is derived from that band.
      - ``runs/slice-floorplan.rst``: seven floorplan runs with their global routes; the seventh
        (15 um channels and a passage at mid height in each tall column) routes globally with no
-       overflow. Detailed routing is still to come.
+       overflow. ``runs/pcl_slice_route.rst``: the slice routes in detail with no marker, and the
+       sign-off's routing check passes (``runs/pcl_slice_signoff.rst``).
    * - B2
      - medium
      - With utilization measured as standard cells over the area outside macros, 20,000 cells reach
@@ -123,16 +124,16 @@ and each flow run's outcome is given in its record in ``runs/``.
        96 ps of the block's 100, with trunks of 104 and 234 um to the slice pins from a south entry.
      - Skew is the spread of propagated arrival at each corner. A slice is built to 60 ps, the four
        slice clock pins are matched within 10 ps, and the trunk branches four ways at the die center.
-     - The project's skew and insertion script on the routed design, per slice and across the block,
-       at both corners; not run yet, since no level has a clock tree.
+     - ``make clock-tree`` on the routed slice: 183.2 ps of insertion and 83.2 ps of skew at SS,
+       45.9 ps at FF, a listed miss. The block-wide figures wait for the routed top.
    * - B5
      - low
      - Fed over its whole M5 straps, the slice's drop analysis leaves out the drop along a strap
        between the top's M8 crossings, up to 1.2% with M8 every 40 um.
      - The slice's drop analysis is fed where the top's via stacks land, and M8 has a pitch of 20 um
        or less over the slices.
-     - The slice's ``ir`` check with those feed points, and the top's; not run yet, since no level is
-       routed.
+     - The slice's ``ir`` check with the feed points of ``signoff/pcl_slice.feeds.toml``
+       (``runs/pcl_slice_signoff.rst``); the top's waits for the routed top.
 
 Second review
 -------------

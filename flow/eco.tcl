@@ -14,6 +14,7 @@ switch $level {
   }
 }
 set block [ord::get_db_block]
+apply_padding
 set ::clock_tree_built 1
 read_constraints $constraints
 
@@ -84,10 +85,6 @@ if {[file exists $build_dir/eco.drc.rpt]} {
 }
 puts "detailed route after hold repair: $markers markers"
 
-# time the final wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_corner_slack
-
 # Give every net that shares its name with an instance a name of its own, since a Verilog netlist
 # cannot hold both. The clock tree's added buffers and clock gate copies name their nets so.
 set renamed 0
@@ -102,6 +99,10 @@ puts "nets renamed apart from instances: $renamed"
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/final.v
+
+# Time the final wires. The extraction drops the router's patches, so it comes after the writes.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_corner_slack
 if {$markers} {
   error "detailed route after hold repair left $markers markers"
 }

@@ -237,3 +237,12 @@ record; the slice's floorplan runs share ``slice-floorplan``.
      - 0
      -
      - 110,932 (design area with slices and macros)
+   * - ``pcl_slice_signoff``
+     - slice
+     - sign-off, whole run
+     - -83.5
+     - -901.7
+     - -101.8
+     - 0
+     - 0 (routing)
+     - 11,861 (cells, taps and macros)

@@ -76,10 +76,12 @@ proc wire_shapes {net} {
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $path_shape]} {
       set shape [$path_shape cget -shape]
+      # Take the via's levels and boxes now, since the path iterator reuses the shape object.
       if {[$shape isVia]} {
-        lappend shapes [list via [lindex [via_levels $shape] 0] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $shape]
+        lappend shapes [list via [via_levels $shape] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
+                          [via_boxes $shape]]
       } else {
-        lappend shapes [list wire [[$shape getTechLayer] getRoutingLevel] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $shape]
+        lappend shapes [list wire [[$shape getTechLayer] getRoutingLevel] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] {}]
       }
     }
   }
@@ -303,12 +305,13 @@ foreach entry $clock_ports {
       }
     }
     foreach shape [wire_shapes $net] {
-      lassign $shape kind bottom x0 y0 x1 y1 db_shape
+      lassign $shape kind levels x0 y0 x1 y1 boxes
       if {$kind eq "via"} {
-        lassign [via_levels $db_shape] bottom top
+        lassign $levels bottom top
         if {$bottom >= $low && $top <= $high} continue
         set length 0
       } else {
+        set bottom $levels
         if {$bottom >= $low && $bottom <= $high} continue
         set length [expr {max($x1 - $x0, $y1 - $y0) - min($x1 - $x0, $y1 - $y0)}]
       }
@@ -371,9 +374,9 @@ if {$level eq "sortie_pcl"} {
     if {[$net getSigType] in {POWER GROUND}} continue
     set boxes {}
     foreach shape [wire_shapes $net] {
-      lassign $shape kind level_number x0 y0 x1 y1 db_shape
+      lassign $shape kind level_number x0 y0 x1 y1 via_shapes
       if {$kind eq "via"} {
-        foreach box [via_boxes $db_shape] {
+        foreach box $via_shapes {
           if {[lindex $box 0] == $m7_level} {
             lappend boxes [lrange $box 1 end]
           }
