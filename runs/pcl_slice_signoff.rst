@@ -2,8 +2,10 @@ Slice sign-off, first whole run
 ===============================
 
 ``signoff run signoff/pcl_slice.toml -j 8`` on the routed slice of ``runs/pcl_slice_route.rst``,
-both modes (``func`` and ``shift``) at the slow, typical and fast corners. The verdict is not
-SIGNOFF PASS; every miss stands in ``signoff/pending``.
+both modes (``func`` and ``shift``) at the slow, typical and fast corners. The verdict is SIGNOFF
+FAIL (22 checks passed; mutants, gatesim, slack, clocks, electrical and record failed), and every
+miss stands in ``signoff/pending``. The run reports 50.2 mW, 43.1 mW of it in the SRAMs as their
+Liberty states, 261 ps of mean clock latency and 140 ps of clock skew by its own measure.
 
 The slice's database in this run comes from the hold ECO before its last two fixes. The ECO wrote
 the database after ``extract_parasitics``, which drops the router's patches, and the first run of
@@ -41,9 +43,16 @@ Results
    * - gatesim
      - fail
      - ``pcl_action_table.sv:127`` assertion in the gate-level runs, every start
-   * - ir, drc, mutants, levels, goals, faults, record
-     - see below
-     -
+   * - drc, ir
+     - pass
+     - 15,197 markers in 12 rules that stock blocks break too, not judged; drop 0.68% (4.7 mV)
+       fed at the 700 and 750 feed points of the top's via stacks
+   * - mutants
+     - fail
+     - 25 of 30 general mutants caught (83.3%, at least 85)
+   * - record
+     - error
+     - ``runs/signoff.csv`` has no row for the slice
 
 The worst setup paths run from the key registers through the node SRAM into the leaf index and
 through the tuple SRAMs into the hit flags::

@@ -34,7 +34,7 @@ SRAM is an estimate.
 | SLVT share | at most 25% of cells | slice 0.5% routed | `make cell-mix` |
 | Clock insertion | 350 ps slice, 595 ps block | slice 183.2 ps (SS), 104.5 ps (FF); block not measured yet | `make clock-tree` on the routed slice |
 | Clock skew | 80 ps slice, 100 ps block | slice 83.2 ps (SS, miss), 45.9 ps (FF); block not measured yet | same |
-| Static IR drop | 1% slice, 2% top | see `runs/pcl_slice_signoff.rst` | `signoff run` (ir) |
+| Static IR drop | 1% slice, 2% top | slice 0.68% (4.7 mV), fed at the top's via stacks; top not analysed yet | `runs/pcl_slice_signoff.rst` |
 | Manufacturability counts | all zero | slice: 78 clock shapes off M4 and M5 (108.5 um), 3 padding misses | `make manufacturability` on the routed slice |
 | Line and branch coverage | at least 90% | 100% and 100% | `signoff --only coverage` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 90% and 75% before the tree_cuts run | `signoff --only mutants` |
