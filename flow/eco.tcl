@@ -30,7 +30,7 @@ repair_timing -setup -repair_tns 100 -match_cell_footprint -skip_buffering -skip
 # Repair hold with the HB delay cells allowed, with every placed cell locked so that only the new
 # buffers move in legalization. A level whose hold misses are all within 10 ps is left as routed,
 # because the repair means routing it again from the start, over an hour at the top, and the
-# sign-off's own extraction then judges those few ps.
+# sign-off's own extraction then judges those few ps. HOLD_ECO=0 leaves every level as routed.
 set worst_hold [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]],
                           [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]])}]
 puts [format "worst hold slack %.1f ps" $worst_hold]
@@ -42,7 +42,8 @@ foreach inst [$block getInsts] {
   }
 }
 set cells_before [llength [$block getInsts]]
-if {$worst_hold < -10.0} {
+set hold_eco [expr {[info exists ::env(HOLD_ECO)] ? $::env(HOLD_ECO) : 1}]
+if {$hold_eco && $worst_hold < -10.0} {
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
   repair_timing -hold -hold_margin 5 -repair_tns 100
   set_dont_use $dont_use_cells
