@@ -51,7 +51,11 @@
     ],
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=tree_cuts",
+      "+test=port_range",
+      "+test=match_logic",
+      "+test=core_reset"
     ]
   },
   "spec": "doc/specification.rst",

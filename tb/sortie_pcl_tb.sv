@@ -1258,6 +1258,33 @@ module sortie_pcl_tb;
     occupied[slice_index][subtable][row] = 1'b0;
   endtask
 
+  function automatic logic [63:0] node_word(input logic valid, input logic vni_enable, input logic [23:0] vni,
+                                            input logic [31:0] cut);
+    return {valid, 6'd0, vni_enable, vni, cut};
+  endfunction
+
+  task automatic root_write(input int slice_index, input logic [31:0] cut);
+    stage_data({352'd0, cut}, 1);
+    command(cmd_word(OP_ROOT_WRITE, slice_index, 0, 0), 32'd0);
+  endtask
+
+  task automatic node_write(input int slice_index, input int row, input logic [63:0] node);
+    stage_data({320'd0, node}, 2);
+    command(cmd_word(OP_NODE_WRITE, slice_index, 0, row), 32'd0);
+  endtask
+
+  task automatic leaf_write(input int slice_index, input int row, input logic [383:0] bucket);
+    stage_data(bucket, 12);
+    command(cmd_word(OP_LEAF_WRITE, slice_index, 0, row), 32'd0);
+  endtask
+
+  // send keys 0 to count-1 once and wait for their results
+  task automatic key_pass(input int count);
+    set_traffic(0, count, 8'd0);
+    wait_pass(0);
+    stop_traffic();
+  endtask
+
   // keys first to first+count-1 cycle around one command: old results before its slot, new ones after
   task automatic window(input int first, input int count, input logic [31:0] word, input logic [31:0] result);
     set_traffic(first, count, KEYS_CYCLE | KEYS_SWITCH_SLOT);
@@ -1463,6 +1490,92 @@ module sortie_pcl_tb;
     stage_data('0, 12);
     window(2 * KEYS, KEYS, cmd_word(OP_LEAF_WRITE, SLICE, 0, leaf), 32'd0);
     stop_traffic();
+
+    ranked_rules();
+  endtask
+
+  // a subtable 1 rule between the two range rules of a bucket, in slice 0
+  task automatic ranked_rules();
+    localparam int KEYS = 10;
+    localparam int NODE = 51;
+    localparam int LEAF = 119;
+    localparam logic [11:0] TUPLE_ID = 12'h2B0;
+    localparam logic [11:0] LOW_ID = 12'h2B4;
+    localparam logic [11:0] HIGH_ID = 12'h5C3;
+    localparam logic [15:0] EXACT_NO_DPORT = {1'b1, 1'b0, 1'b1, 1'b1, 6'd32, 6'd32};
+    logic [127:0] base;
+    logic [127:0] keys [0:KEYS-1];
+    logic [11:0] earlier_id [0:KEYS-1];
+    logic [11:0] later_id [0:KEYS-1];
+    logic [191:0] low_rule;
+    logic [191:0] high_rule;
+    int subtable;
+    int row;
+
+    // Priorities 0x10, 0x25 and 0x30 are ordered only while bit 5 of the subtable rule counts, and
+    // the winning second rule carries bit 10 of its rule ID.
+    start_case("slice 0, ranked rules");
+    base = make_key(24'h0C_4A11, 32'hAC10_2233, 32'h0A00_5A01, 16'd40000, 16'd443, 8'd17);
+    mask_write(0, 0, MASK_DPORT);
+    mask_write(0, 1, EXACT_NO_DPORT);
+    insert_rule(0, base, 16'h0025, TUPLE_ID, EXACT_NO_DPORT, subtable, row);
+    if (subtable != 1) fail($sformatf("subtable rule placed in subtable %0d, expected 1", subtable));
+    rule_actions(TUPLE_ID, TUPLE_ID);
+    rule_actions(LOW_ID, LOW_ID);
+    rule_actions(HIGH_ID, HIGH_ID);
+    root_write(0, cut_settings(NODE, 6, 0, 0, 6, 0, 0));
+    node_write(0, NODE, node_word(1'b1, 1'b0, 24'd0, cut_settings(LEAF, 6, 0, 0, 6, 0, 0)));
+    low_rule = range_rule(16'h0010, LOW_ID, {base[103:80], 8'd0}, 6'd24, {base[71:48], 8'd0}, 6'd24, 16'd0,
+                          16'hFFFF, 16'd0, 16'hFFFF, 8'd17, 1'b0);
+    high_rule = range_rule(16'h0030, HIGH_ID, {base[103:88], 16'd0}, 6'd16, {base[71:64], 24'd0}, 6'd8, 16'd0,
+                           16'hFFFF, 16'd400, 16'd500, 8'd0, 1'b1);
+
+    // keys over six mixes of the three rules, one of them empty
+    for (int k = 0; k < KEYS; k++) keys[k] = base;
+    earlier_id[0] = TUPLE_ID;
+    later_id[0] = HIGH_ID;
+    keys[1][23:8] = 16'd80;
+    earlier_id[1] = TUPLE_ID;
+    later_id[1] = TUPLE_ID;
+    keys[2][39:24] = 16'd40001;
+    earlier_id[2] = '0;
+    later_id[2] = HIGH_ID;
+    keys[3][39:24] = 16'd40001;
+    keys[3][7:0] = 8'd6;
+    earlier_id[3] = '0;
+    later_id[3] = HIGH_ID;
+    keys[4][39:24] = 16'd40001;
+    keys[4][23:8] = 16'd80;
+    earlier_id[4] = '0;
+    later_id[4] = LOW_ID;
+    keys[5][39:24] = 16'd40001;
+    keys[5][23:8] = 16'd80;
+    keys[5][7:0] = 8'd6;
+    earlier_id[5] = '0;
+    later_id[5] = '0;
+    keys[6][23:8] = 16'd500;
+    earlier_id[6] = TUPLE_ID;
+    later_id[6] = HIGH_ID;
+    keys[7][23:8] = 16'd501;
+    earlier_id[7] = TUPLE_ID;
+    later_id[7] = TUPLE_ID;
+    keys[8][23:8] = 16'd400;
+    keys[8][7:0] = 8'd6;
+    earlier_id[8] = '0;
+    later_id[8] = HIGH_ID;
+    keys[9][79:72] = 8'h00;
+    keys[9][23:8] = 16'd450;
+    earlier_id[9] = '0;
+    later_id[9] = HIGH_ID;
+
+    // write the bucket while the keys keep coming
+    for (int k = 0; k < KEYS; k++) begin
+      put_key(k, keys[k], earlier_id[k] == 0 ? miss() : hit(earlier_id[k]), later_id[k] == 0 ? miss() : hit(later_id[k]));
+    end
+    stage_data({high_rule, low_rule}, 12);
+    window(0, KEYS, cmd_word(OP_LEAF_WRITE, 0, 0, LEAF), 32'd0);
+    stop_traffic();
+    $display("slice 0: %0d keys over a subtable 1 rule and both rules of leaf %0d", KEYS, LEAF);
   endtask
 
   // a one-edge fabric reset while ACTION_WRITE A is in the core, then INSERT B at once
@@ -1693,6 +1806,8 @@ module sortie_pcl_tb;
     end
     leaves_written = 0;
     keys_sent = 0;
+    node_checks();
+    node_cut_bit3();
 
     for (int s = 0; s < 4; s++) begin
       for (int i = 0; i < SETTINGS; i++) begin
@@ -1792,6 +1907,132 @@ module sortie_pcl_tb;
                leaves_written);
     end
     $display("%0d keys checked against the leaves of their cuts", keys_sent);
+
+    reset_clears_tables();
+  endtask
+
+  // valid bit and VNI of four nodes in slice 0, reached by the two low VNI bits
+  task automatic node_checks();
+    localparam int NODE_BASE = 64;
+    localparam int LEAF_BASE = 200;
+    localparam logic [11:0] FIRST_ID = 12'h0F0;
+    logic [23:0] vni [0:3];
+    logic node_valid [0:3] = '{1'b1, 1'b0, 1'b1, 1'b1};
+    logic vni_enable [0:3] = '{1'b1, 1'b1, 1'b0, 1'b1};
+    int count;
+
+    // nodes valid with the VNI checked, invalid with a matching VNI, valid with a VNI ignored
+    start_case("slice 0, node valid and VNI");
+    root_write(0, cut_settings(NODE_BASE, 0, 0, 2, 6, 0, 0));
+    for (int n = 0; n < 4; n++) begin
+      logic [23:0] node_vni;
+      vni[n] = {22'($urandom), 2'(n)};
+      node_vni = vni_enable[n] ? vni[n] : vni[n] ^ 24'hA5_5A00;
+      node_write(0, NODE_BASE + n, node_word(node_valid[n], vni_enable[n], node_vni,
+                                             cut_settings(LEAF_BASE + n, $urandom_range(0, 7), $urandom_range(0, 31),
+                                                          0, $urandom_range(0, 7), $urandom_range(0, 31), 0)));
+      leaf_write(0, LEAF_BASE + n, {192'd0, range_rule(16'd50, FIRST_ID + 12'(n), 32'd0, 6'd0, 32'd0, 6'd0, 16'd0,
+                                                       16'hFFFF, 16'd0, 16'hFFFF, 8'd0, 1'b1)});
+    end
+
+    // each node's VNI with one bit above the node select flipped, then the VNI itself
+    count = 0;
+    for (int n = 0; n < 4; n++) begin
+      for (int flip = 2; flip <= 24; flip++) begin
+        logic [127:0] key;
+        logic [79:0] expected;
+        key = random_key();
+        key[127:104] = flip < 24 ? vni[n] ^ (24'd1 << flip) : vni[n];
+        expected = node_valid[n] && (!vni_enable[n] || flip == 24) ? outcome(1'b1, FIRST_ID + 12'(n), 64'd0) : miss();
+        put_key(count, key, expected, expected);
+        count++;
+      end
+    end
+    key_pass(count);
+    $display("slice 0: %0d keys over nodes %0d to %0d", count, NODE_BASE, NODE_BASE + 3);
+  endtask
+
+  // node cut 0 of width 4 to 8 at every offset that keeps bit 3 inside an address, in slice 0
+  task automatic node_cut_bit3();
+    localparam int NODE = 150;
+    localparam int LEAF = 170;
+    localparam logic [11:0] FIRST_ID = 12'h0E0;
+    int settings;
+
+    // every key reaches the node, whose cut sends it to the leaf or eight above it
+    start_case("slice 0, node cut bit 3");
+    root_write(0, cut_settings(NODE, 6, 0, 0, 6, 0, 0));
+    for (int j = 0; j < 2; j++) begin
+      leaf_write(0, LEAF + 8 * j, {192'd0, range_rule(16'd50, FIRST_ID + 12'(8 * j), 32'd0, 6'd0, 32'd0, 6'd0,
+                                                      16'd0, 16'hFFFF, 16'd0, 16'hFFFF, 8'd0, 1'b1)});
+    end
+
+    // two keys with the cut bits clear except bit 3 in the second
+    settings = 0;
+    for (int field = 1; field <= 2; field++) begin
+      for (int offset = 0; offset <= 28; offset++) begin
+        int width;
+        logic [31:0] cut;
+        logic [127:0] keys [0:1];
+        width = 4 + offset % 5;
+        case_name = $sformatf("slice 0, node %s cut bit 3 at %0d, width %0d", field_name(field), offset, width);
+        cut = cut_settings(LEAF, field, offset, width, $urandom_range(0, 7), $urandom_range(0, 31), 0);
+        node_write(0, NODE, node_word(1'b1, 1'b0, 24'd0, cut));
+        keys[0] = random_key();
+        for (int b = offset; b < offset + width && b < 32; b++) keys[0][field_bit(field, b)] = 1'b0;
+        keys[1] = keys[0];
+        keys[1][field_bit(field, offset + 3)] = 1'b1;
+        for (int j = 0; j < 2; j++) begin
+          logic [79:0] expected;
+          if (cut_index(cut, keys[j]) != 8'(LEAF + 8 * j)) fail($sformatf("key %0d misses leaf %0d", j, LEAF + 8 * j));
+          expected = outcome(1'b1, FIRST_ID + 12'(8 * j), 64'd0);
+          put_key(j, keys[j], expected, expected);
+        end
+        key_pass(2);
+        settings++;
+      end
+    end
+    $display("slice 0: %0d node cuts with bit 3 set and clear", settings);
+  endtask
+
+  // a core reset must clear the subtables, nodes and leaves that slice 0 held before it
+  task automatic reset_clears_tables();
+    localparam int LEAF = 90;
+    localparam logic [11:0] LEAF_ID = 12'h0D0;
+    localparam logic [11:0] TUPLE_ID = 12'h0D1;
+    logic [127:0] keys [0:3];
+    int subtable;
+    int row;
+
+    // reach node 0 under a zero root cut, as after a reset, and hit a rule under a zero mask
+    start_case("slice 0, tables across a core reset");
+    root_write(0, 32'd0);
+    node_write(0, 0, node_word(1'b1, 1'b0, 24'd0, cut_settings(LEAF, 6, 0, 0, 6, 0, 0)));
+    leaf_write(0, LEAF, {192'd0, range_rule(16'hFFFF, LEAF_ID, 32'd0, 6'd0, 32'd0, 6'd0, 16'd0, 16'hFFFF, 16'd0,
+                                            16'hFFFF, 8'd6, 1'b0)});
+    insert_rule(0, random_key(), 16'hFFFE, TUPLE_ID, 16'h0000, subtable, row);
+    for (int k = 0; k < 4; k++) begin
+      logic [79:0] expected;
+      keys[k] = random_key();
+      keys[k][7:0] = k < 2 ? 8'd6 : 8'd17;
+      expected = outcome(1'b1, k < 2 ? LEAF_ID : TUPLE_ID, 64'd0);
+      put_key(k, keys[k], expected, expected);
+    end
+    key_pass(4);
+
+    // reset the core and expect misses with the default action cleared
+    core_rst_hold = 10;
+    core_rst_request = 1'b1;
+    for (int i = 0; i < 100 && core_state == CORE_RUN; i++) @(negedge core_clk);
+    core_ready_wait();
+    default_action = '0;
+    for (int t = 0; t < 4; t++) begin
+      table_mask[0][t] = '0;
+      for (int r = 0; r < 256; r++) occupied[0][t][r] = 1'b0;
+    end
+    for (int k = 0; k < 4; k++) put_key(k, keys[k], miss(), miss());
+    key_pass(4);
+    $display("slice 0: subtable row %0d, node 0 and leaf %0d cleared by the core reset", row, LEAF);
   endtask
 
   // run the plan
