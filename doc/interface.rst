@@ -552,7 +552,7 @@ its response six edges later, at spine edge 8.
    * - ``req_valid``
      - in
      - 1
-     - high when ``req_op`` is not IDLE
+     - high exactly when ``req_op`` is not IDLE, so ``req_op`` is IDLE whenever it is low
    * - ``req_op``
      - in
      - 3

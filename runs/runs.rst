@@ -246,3 +246,12 @@ record; the slice's floorplan runs share ``slice-floorplan``.
      - 0
      - 0 (routing)
      - 11,861 (cells, taps and macros)
+   * - ``sortie_pcl_route``
+     - top
+     - detailed route, extracted by the flow
+     - +171.4
+     - 0
+     - -32.3 (SS), -36.4 (FF)
+     - 0
+     - 0
+     - 110,932 (cells, taps, slices and macros)

@@ -7,12 +7,11 @@ three CRC-indexed tuple subtables in parallel; a spine between them broadcasts k
 answers, reads the action table and takes table updates over AHB-Lite. The block is built for ASAP7
 at the SS corner (0.63 V, 100 C) with 45 SRAM macros.
 
-![Placed top level: four slices in the quadrants, the action macros in the spine](runs/sortie_pcl_place.png)
+![Routed top level, M6 and M7: four slices in the quadrants, the spine between them](runs/sortie_pcl_routed.png)
 
-The design is not signed off. The slice is routed to GDS with no router marker, and its whole
-sign-off run is recorded with its misses (`runs/pcl_slice_signoff.rst`). The top has its clock tree
-and global route, and is in detailed routing; its sign-off run follows. What is open stands in
-`signoff/pending`.
+The design is not signed off. Both levels are routed to GDS with no router marker. The slice's whole
+sign-off run gave SIGNOFF FAIL with its misses listed (`runs/pcl_slice_signoff.rst`); the top's whole
+run is recorded in `runs/sortie_pcl_signoff.rst`. What is open stands in `signoff/pending`.
 
 RTL freeze: the RTL is frozen at commit 11bd9a1. A later RTL change needs a reason from a report, a
 review or a failing test, and is recorded in `runs/`.
@@ -25,19 +24,19 @@ SRAM is an estimate.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C | 943 ps | slice routed, extracted: setup +82.2 ps, hold -35.3 ps (SS) and -25.7 ps (FF); top at global route: setup -18.2 ps, hold -5.6 ps | `runs/pcl_slice_route.rst`, `runs/sortie_pcl_cts.rst` |
+| Core clock at SS, 0.63 V, 100 C | 943 ps | slice, sign-off: setup -83.5 ps (SS), hold -101.8 ps (FF); top, flow's extraction: setup +171.4 ps, hold -36.4 ps (FF) | `runs/pcl_slice_signoff.rst`, `runs/sortie_pcl_route.rst` |
 | Lookup rate | at least 1,060 M/s | 1,060.4 M/s | `signoff --only bench`, `+test=workload` |
 | Key to result | at most 14 cycles | 11 cycles | same |
-| Cells as placed | about 94,000 | 11,337 a routed slice and 66,020 across the block at placement; 58,135 at synthesis | `make cell-mix`, `runs/cell_count.rst` |
+| Cells as placed | about 94,000 | 75,851 standard cells routed (30,503 at the top, 11,337 a slice); 58,135 at synthesis | `make cell-mix`, `runs/cell_count.rst` |
 | SRAM macros | 45 | 45 | `runs/cell_count.rst` |
-| Slice starting utilization | 50% | 49.9% at the start, 51.6% routed | `make cell-mix` |
-| SLVT share | at most 25% of cells | slice 0.5% routed | `make cell-mix` |
+| Slice starting utilization | 50% | 49.9% at the start, 51.6% routed; top 70.5% routed | `make cell-mix` |
+| SLVT share | at most 25% of cells | 0.5% across the block, routed (393 of 75,851) | `make cell-mix` |
 | Clock insertion | 350 ps slice, 595 ps block | slice 183.2 ps (SS), 104.5 ps (FF); block not measured yet | `make clock-tree` on the routed slice |
 | Clock skew | 80 ps slice, 100 ps block | slice 83.2 ps (SS, miss), 45.9 ps (FF); block not measured yet | same |
 | Static IR drop | 1% slice, 2% top | slice 0.68% (4.7 mV), fed at the top's via stacks; top not analysed yet | `runs/pcl_slice_signoff.rst` |
 | Manufacturability counts | all zero | slice: 78 clock shapes off M4 and M5 (108.5 um), 3 padding misses | `make manufacturability` on the routed slice |
 | Line and branch coverage | at least 90% | 100% and 100% | `signoff --only coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 75% before the tree_cuts run | `signoff --only mutants` |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 90% and 75% before the tree_cuts run; slice 83.3% (miss, tests added since) | `signoff` (mutants) |
 
 Open items, with their figures, are listed in `signoff/pending`.
 
