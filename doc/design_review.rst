@@ -124,8 +124,9 @@ and each flow run's outcome is given in its record in ``runs/``.
        96 ps of the block's 100, with trunks of 104 and 234 um to the slice pins from a south entry.
      - Skew is the spread of propagated arrival at each corner. A slice is built to 60 ps, the four
        slice clock pins are matched within 10 ps, and the trunk branches four ways at the die center.
-     - ``make clock-tree`` on the routed slice: 183.2 ps of insertion and 83.2 ps of skew at SS,
-       45.9 ps at FF, a listed miss. The block-wide figures wait for the routed top.
+     - ``make clock-tree`` on the routed levels at SS: slice 183.2 ps of insertion and 83.2 ps of
+       skew, slice pins matched within 6.0 ps, block insertion 362.8 ps and skew 195.5 ps. Both
+       skews are listed misses.
    * - B5
      - low
      - Fed over its whole M5 straps, the slice's drop analysis leaves out the drop along a strap
@@ -192,5 +193,6 @@ hand through the plan, and each now has the directed test or run named here.
        manufacturability count looked at signal wire only.
      - The stacks are placed on M7 tracks of the floorplan's grid, which leaves the reserved tracks
        out, and the manufacturability script counts supply shapes on the reserved tracks as well.
-     - ``make manufacturability`` on the routed top.
+     - ``make manufacturability`` on the routed top: 0 signal and 0 supply shapes on the reserved
+       M7 tracks, and it fails on a strap moved onto one.
 

@@ -137,3 +137,9 @@ scheme = "qualified"
 from = ["u_update_engine.result", "u_update_engine.result_hits"]
 to = ["u_ahb_regs.result", "u_ahb_regs.hits"]
 reason = "command result, held until the next command, captured by the fabric side on the edge that the synchronized acknowledge enables"
+
+# AHB-Lite's HTRANS[0] tells SEQ from NONSEQ, which this slave treats alike.
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ, and the slave takes both alike"
