@@ -10,8 +10,10 @@ at the SS corner (0.63 V, 100 C) with 45 SRAM macros.
 ![Routed top level, M6 and M7: four slices in the quadrants, the spine between them](runs/sortie_pcl_routed.png)
 
 The design is not signed off. Both levels are routed to GDS with no router marker. The slice's whole
-sign-off run gave SIGNOFF FAIL with its misses listed (`runs/pcl_slice_signoff.rst`); the top's whole
-run is recorded in `runs/sortie_pcl_signoff.rst`. What is open stands in `signoff/pending`.
+sign-off run gave SIGNOFF FAIL with its misses listed (`runs/pcl_slice_signoff.rst`). The top's run
+had reported its function, logic, placement and mutant checks, but not its timing and layout checks,
+when this was committed (`runs/sortie_pcl_signoff.rst`); flat timing across both levels fails setup
+at SS by 211 ps and hold by 102 ps. What is open stands in `signoff/pending`.
 
 RTL freeze: the RTL is frozen at commit 11bd9a1. A later RTL change needs a reason from a report, a
 review or a failing test, and is recorded in `runs/`.
@@ -31,10 +33,10 @@ SRAM is an estimate.
 | SRAM macros | 45 | 45 | `runs/cell_count.rst` |
 | Slice starting utilization | 50% | 49.9% at the start, 51.6% routed; top 70.5% routed | `make cell-mix` |
 | SLVT share | at most 25% of cells | 0.5% across the block, routed (393 of 75,851) | `make cell-mix` |
-| Clock insertion | 350 ps slice, 595 ps block | slice 183.2 ps (SS), 104.5 ps (FF); block not measured yet | `make clock-tree` on the routed slice |
-| Clock skew | 80 ps slice, 100 ps block | slice 83.2 ps (SS, miss), 45.9 ps (FF); block not measured yet | same |
-| Static IR drop | 1% slice, 2% top | slice 0.68% (4.7 mV), fed at the top's via stacks; top not analysed yet | `runs/pcl_slice_signoff.rst` |
-| Manufacturability counts | all zero | slice: 78 clock shapes off M4 and M5 (108.5 um), 3 padding misses | `make manufacturability` on the routed slice |
+| Clock insertion | 350 ps slice, 595 ps block | slice 183.2 ps (SS); block 362.8 ps by the clock-tree check, 608.4 ps in flat timing with the sign-off's parasitics (miss) | `make clock-tree`, `make flat-timing` |
+| Clock skew | 80 ps slice, 100 ps block | slice 83.2 ps (SS, miss); block 195.5 ps (SS, miss); slice pins within 6.0 ps | same |
+| Static IR drop | 1% slice, 2% top | slice 0.68% (4.7 mV), fed at the top's via stacks; top not reported yet | `runs/pcl_slice_signoff.rst` |
+| Manufacturability counts | all zero | clock shapes off their layers: slice 78 (108.5 um), top 1,617 (1,954 um); reserved M7 tracks 0; padding: slice 3, top 0 | `make manufacturability` |
 | Line and branch coverage | at least 90% | 100% and 100% | `signoff --only coverage` |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 90% and 75% before the tree_cuts run; slice 83.3% (miss, tests added since) | `signoff` (mutants) |
 
