@@ -9,8 +9,8 @@ flat timing in sta on the two levels' sign-off netlists and parasitics (``make f
 Results of the sign-off
 -----------------------
 
-The run had not ended when this record was written: the timing, routing, grid, macros, drc, lvs,
-power and ir checks were still running after 37 minutes, and the session had no time left to wait
+The run had not ended when this record was written: the timing, routing, grid, macros, drc, power
+and ir checks were still running after 37 minutes, and the session had no time left to wait
 for them. So this is no whole run yet and has no verdict. The checks that had reported:
 
 .. list-table::
@@ -64,6 +64,10 @@ for them. So this is no whole run yet and has no verdict. The checks that had re
    * - mutants
      - pass
      - 2 of 2 items passed, 593 s
+   * - lvs
+     - fail
+     - fail gds/wires: 1 wires, vias or pins of the database are missing from the GDS: on M2 at
+       194.376 211.563 um (reported after 43 minutes, the last check to report in the session)
 
 Flat timing
 -----------
