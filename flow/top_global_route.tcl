@@ -11,6 +11,13 @@ read_constraints $constraints
 # 754 ps of slew through 64 fF of wire, and the view's scalar setup does not see it.
 set_max_transition 320 [current_design]
 
+# The third pass's routed top had 112 pins over 320 ps at SS, up to 534 ps at a slice pin fed by a
+# BUFx16f over 86 um, which the global route's estimate had kept under the limit; the scan enable of
+# the update engine's gate copies ran one net of 46 loads. Flat timing across that pin was 90 ps
+# worse than the slice's view judged. Design rules are repaired with a fifth of the limits in hand
+# and no net longer than 60 um between repeaters.
+set drv_margins {-slew_margin 20 -cap_margin 20 -max_wire_length 60}
+
 # Take the lower layers' share down, so that the long nets between the spine and the slices run on
 # M5 to M7. With 10% on every layer, a write data net to a slice pin 86 um from its repeater went
 # 200 um round an SRAM on M2 and M3, 240 ps of wire at SS, while M6 was 7% used and M7 2%.
@@ -30,7 +37,7 @@ report_corner_slack
 # design rules are repaired, as at placement. Setup has a margin, since the first pass's repaired
 # slack fell by 110 ps when the level was routed again after legalization.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design
+repair_design {*}$drv_margins
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 20 -repair_tns 100
 detailed_placement
@@ -44,7 +51,7 @@ report_corner_slack
 # start, which took 3 h 40 min in the first pass.
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design
+repair_design {*}$drv_margins
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]

@@ -27,12 +27,19 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -ongrid {M6 M7} -cut_pitch 0.078
+# M5 to M8 stacks: one column of eight cuts at a pitch of 0.078 um on each of V5, V6 and V7. With a
+# cut under the whole 1.6 um of the M8 strap, the M6 pad stood 1.51 um tall against the deck's
+# 0.64 um at most (M6.W.2), the V5 cuts snapped to the 0.064 um M6 tracks stood 32 nm apart against
+# 33 (V5.S.1-2-3), and V7's end cuts had no M7 beyond them (V7.M7.EN.1). Eight rows give a 0.60 um
+# M6 pad, and with only M7 snapped to its tracks V5 keeps the 0.078 um pitch, so that the V6 stack's
+# M7 pad reaches 11 nm past the end cuts of V7.
+set stack_connect {-max_columns 1 -max_rows 8 -ongrid {M7} -cut_pitch 0.078}
+add_pdn_connect -grid core -layers {M5 M8} {*}$stack_connect
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Join each slice's M5 straps to the M8 straps that cross it.
 define_pdn_grid -name slices -macro -cells pcl_slice -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_connect -grid slices -layers {M5 M8} -max_columns 1 -ongrid {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slices -layers {M5 M8} {*}$stack_connect
 
 # Join the action macros' M4 supply bars to the M5 straps that cross them.
 define_pdn_grid -name actions -macro -cells fakeram7_256x256 -voltage_domains CORE -halo {0 0 0 0}
@@ -44,7 +51,7 @@ add_pdn_connect -grid actions -layers {M4 M5}
 define_pdn_grid -name bitmap -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_stripe -grid bitmap -layer M5 -width 0.12 -spacing 0.072 -pitch 0.768 -offset 0.3
 add_pdn_connect -grid bitmap -layers {M4 M5}
-add_pdn_connect -grid bitmap -layers {M5 M8} -max_columns 1 -ongrid {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid bitmap -layers {M5 M8} {*}$stack_connect
 
 pdngen
 connect_supplies

@@ -20,8 +20,9 @@ report_corner_slack
 # The functional constraints hold the scan enable and mode at 0, and repair_design leaves a constant
 # net alone, so it would leave scan_en driving every scan flop without a buffer. Both are set free
 # while the design rules are repaired.
+# The wire length and margins are those of global route (flow/top_global_route.tcl).
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 60
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 report_corner_slack

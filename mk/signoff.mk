@@ -7,9 +7,10 @@ HANDOFF := $(HANDOFF_DIR)/sortie_pcl.gds $(HANDOFF_DIR)/sortie_pcl.lef $(HANDOFF
 
 .PHONY: signoff handoff signoff-slice signoff-top
 
-# one session for each hand-off view: $(1) level, $(2) view, $(3) file
+# one session for each hand-off view: $(1) level, $(2) view, $(3) files, which one session writes
+# together (a grouped target, so that make -j runs it once)
 define handoff_rules
-$(3): $(BUILD)/$(1)/final.odb $(FINAL_SLICE_VIEWS) flow/handoff.tcl flow/setup.tcl
+$(3) $(if $(word 2,$(3)),&:,:) $(BUILD)/$(1)/final.odb $(FINAL_SLICE_VIEWS) flow/handoff.tcl flow/setup.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	@echo "hand-off $(2) of $(1)"
 	@LEVEL=$(1) VIEW=$(2) HANDOFF_DIR=$(HANDOFF_DIR) VIEWS_DIR=$(FINAL_VIEWS_DIR) THREADS=$(THREADS) \
