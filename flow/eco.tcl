@@ -46,9 +46,14 @@ global_route -start_incremental
 # ahead of the setup and hold repairs, which then see the balanced tree, and in the same reroute.
 # The top's tree is balanced to the routed slice's views at its own clock tree stage. BUFx2 adds
 # about 16 ps at SS beside its driver.
+# On the fourth pass the balance (246 buffers) took the routed slice's setup from -3.7 to -37.9 ps,
+# which the flavour repair did not win back, and the third pass's balanced slice still measured
+# 69.0 ps of skew once routed again; the routed leaves spread 61.8 ps without it. It runs only with
+# ROUTED_BALANCE=1.
 set hold_eco [expr {[info exists ::env(HOLD_ECO)] ? $::env(HOLD_ECO) : 1}]
+set routed_balance [expr {[info exists ::env(ROUTED_BALANCE)] ? $::env(ROUTED_BALANCE) : 0}]
 set balanced 0
-if {$hold_eco && $level eq "pcl_slice"} {
+if {$hold_eco && $routed_balance && $level eq "pcl_slice"} {
   set balanced [balance_routed_sinks core_clk 30.0 16.0]
   if {$balanced} {
     detailed_placement
@@ -64,7 +69,9 @@ set widths [dict create]
 foreach inst [$block getInsts] {
   dict set widths [$inst getName] [[$inst getMaster] getWidth]
 }
-repair_timing -setup -repair_tns 100 -match_cell_footprint -skip_buffering -skip_gate_cloning \
+# A margin of 25 ps allows for the second route: on the fourth pass the repair reached +11.2 ps with
+# a margin of 10, and the routed slice came out at -0.6 ps.
+repair_timing -setup -setup_margin 25 -repair_tns 100 -match_cell_footprint -skip_buffering -skip_gate_cloning \
   -skip_pin_swap -skip_buffer_removal -skip_size_down -skip_last_gasp
 set resized 0
 foreach inst [$block getInsts] {
@@ -74,12 +81,22 @@ foreach inst [$block getInsts] {
 }
 puts "setup repair changed the width of $resized cells"
 
-# Repair slew, capacitance and fanout on the extracted wires. The routing stage repaired them on the
-# global route's estimates, and the routed slice of this pass still had 202 pins over the 320 ps
-# slew limit at SS at the sign-off. The scan enable and mode are set free, as at placement.
+# Repair slew and capacitance on the extracted wires where any is over its limit. The routing stage
+# repaired them on the global route's estimates, and the second pass's routed slice still had 202
+# pins over the 320 ps slew limit at SS at the sign-off; with margins at global route the fourth
+# pass's routed slice had none (239.9 ps at most at SS). The repair stops with RSZ-0074 on some
+# routed databases, so it runs only when there is something to repair. Margins as at global route,
+# but no wire length limit here: with one of 60 um the fourth pass's first run added 126 repeaters
+# on the extracted wires that no later repair judged, and the slice came out at -81.9 ps of setup
+# (reset into the clock gates' enables through 12 repeaters). The scan enable and mode are set free,
+# as at placement.
 set cells_before_drc [llength [$block getInsts]]
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design
+set drv_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "slew and capacitance violations on the extracted wires: $drv_violations"
+if {$drv_violations} {
+  repair_design -slew_margin 20 -cap_margin 20
+}
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 set drc_added [expr {[llength [$block getInsts]] - $cells_before_drc}]
 puts "design rule repair added $drc_added cells"
@@ -89,9 +106,9 @@ if {$resized || $drc_added} {
 }
 
 # Repair hold with the HB delay cells allowed, with every placed cell locked so that only the new
-# buffers move in legalization. A level whose hold misses are all within 10 ps is left as routed,
-# because the repair means routing it again from the start, over an hour at the top, and the
-# sign-off's own extraction then judges those few ps. HOLD_ECO=0 leaves every level as routed.
+# buffers move in legalization. The repair means routing the level again from the start, so it runs
+# where the worst hold is under 10 ps, with a margin of 12 ps: the second pass left +7.7 ps here, and
+# after its reroute the sign-off read -3.7 ps at FF. HOLD_ECO=0 leaves every level as routed.
 set worst_hold [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]],
                           [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]])}]
 puts [format "worst hold slack %.1f ps" $worst_hold]
@@ -104,9 +121,9 @@ foreach inst [$block getInsts] {
 }
 set cells_before [llength [$block getInsts]]
 
-if {$hold_eco && $worst_hold < -10.0} {
+if {$hold_eco && $worst_hold < 10.0} {
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-  repair_timing -hold -hold_margin 5 -repair_tns 100
+  repair_timing -hold -hold_margin 12 -repair_tns 100
   set_dont_use $dont_use_cells
 }
 detailed_placement

@@ -30,16 +30,38 @@ report_corner_slack
 # design rules are repaired, as at placement. Hold was repaired with the tree. Repairing it here
 # reroutes after every buffer, which took 20 minutes for 250 endpoints of the slice, so what the
 # extracted wires still show is left for the routed database.
+# The second pass's routed slice had 97 pins over 320 ps of slew at SS at the sign-off (513 ps at
+# most, a BUFx2 driving 92 um) and -18.1 ps of setup, after -54.1 ps here. Design rules are repaired
+# with a fifth of the limits in hand and no net longer than 60 um between repeaters, and setup with a
+# margin of 25 ps.
+set drv_margins {-slew_margin 20 -cap_margin 20 -max_wire_length 60}
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design
+repair_design {*}$drv_margins
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 25 -repair_tns 100
 
 # Legalize the repair cells and route every net again. An incremental route of the moved cells' nets
 # ran for over 15 minutes on the slice, longer than a whole route.
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $report
+estimate_parasitics -global_routing
+report_corner_slack
+
+# A second round on the new routes, routing only the nets that it changes, as at the top
+# (flow/top_global_route.tcl), with hold repaired here too: the routed-database stage found hold
+# within 10 ps and left it, and the sign-off read -3.7 ps at FF after its reroute.
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design {*}$drv_margins
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup -setup_margin 15 -repair_tns 100
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 10 -repair_tns 100
+set_dont_use $dont_use_cells
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report
 estimate_parasitics -global_routing
 
 # report
