@@ -1,5 +1,60 @@
-Slice routing, second pass
-==========================
+Slice routing
+=============
+
+Fourth pass
+-----------
+
+The second pass's routed slice had signed off OPEN (run 3 of ``runs/pcl_slice_signoff.rst``): setup
+-18.1 ps at SS, hold -3.7 ps at FF and 97 pins over 320 ps of slew at SS, up to 513.1 ps at a BUFx2
+driving 92 um. The slice was routed again from its unchanged clock tree (``make slice-route THREADS=12``, in a
+scratch checkout while the top was built again beside it) with margins everywhere the second pass
+had none.
+
+Global route (``flow/global_route.tcl``): design rules repaired with 20% slew and capacitance
+margins and at most 60 um of wire between repeaters, setup with a margin of 25 ps, then a second
+round on the stage's own routes, as at the top, with hold repaired there too (10 ps margin). Worst
+slack on the global route's estimates::
+
+    first route, before repair     ss setup -260.6 ps   ff hold -2.8 ps
+    second route, after repair     ss setup  -15.5 ps   ff hold -7.0 ps
+    after the second round         ss setup  -14.9 ps   ff hold +11.0 ps
+
+The wire length limit took 2,319 repeaters in 1,318 nets and another 504 in the second round; design
+area 12,320 um2 (54%). Detailed route: no marker, 27 minutes at twelve threads. Extracted, the
+routed slice had -3.7 ps of setup at SS (two endpoints), -3.5 ps of hold at FF, and no pin over the
+slew limit (239.9 ps at most at SS, read in OpenROAD with the stage's extraction).
+
+Routed-database stage (``flow/eco.tcl``), three runs on that routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage as run
+     - Final slice, flow's extraction
+   * - 1
+     - routed balance (246 BUFx2; setup -3.7 to -37.9 ps), setup by flavour and size (10 ps
+       margin), design rules with margins and a 60 um wire limit (126 repeaters), hold (2 buffers),
+       whole reroute
+     - setup -81.9 ps at SS (TNS -1,697.5 ps), hold +4.6 ps at FF: reset into the second stage's
+       clock gate enables through twelve repeaters, and SRAM write data
+   * - 2
+     - no routed balance, setup by flavour and size (10 ps margin, -3.7 to +11.2 ps), design rules
+       with margins and no wire limit
+     - stopped in the design rule repair (``RSZ-0074``, a global route that reached one of a net's
+       two pins)
+   * - 3 (kept)
+     - no routed balance, setup by flavour and size (25 ps margin; 129 cells, 11 of them wider),
+       design rule repair only where a pin is over its limit (none was), hold under 10 ps repaired
+       with a 12 ps margin (12 buffers), whole reroute (no marker in seven passes, 30 minutes)
+     - setup +1.7 ps at SS, hold +11.5 ps at FF (ss hold +34.2, ff setup +185.3)
+
+The routed balance is left out: it cost 34 ps of setup that the flavour repair did not win back,
+and the second pass's balanced slice still measured 69.0 ps of skew once routed again, while the
+routed leaves spread 61.8 ps (232.5 to 294.3 ps at SS) without it. ``ROUTED_BALANCE=1`` restores it.
+
+Second pass
+-----------
 
 ``make slice-route`` from the placed slice: clock tree (``flow/cts.tcl``), global route
 (``flow/global_route.tcl``), detailed route (``flow/detail_route.tcl``) and the routed-database stage
