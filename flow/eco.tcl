@@ -34,8 +34,13 @@ foreach net [$block getNets] {
 }
 puts "nets renamed apart from instances: $renamed"
 
-# Time the routed wires as extracted.
+# Time the routed wires as extracted. The constraints are read again then: their port budgets count
+# from the register whose clock arrives nearest the mean (at_mean_arrival), chosen when the file is
+# read, and chosen on unextracted wires that pin arrived 15.6 ps before the extracted mean. The
+# fourth pass's kept run read +1.7 ps of setup at SS so, where the sign-off read -13.8 ps on the same
+# database (core_rst_n into the leaf stage); read again, the flow read -13.8 ps too.
 annotate_extracted $build_dir/route.spef
+read_constraints $constraints
 report_corner_slack
 
 # The resizer's changes reach the global router, which holds no routes of a database read from disk
@@ -171,6 +176,7 @@ write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/final.v
 
 # Time the final wires. The extraction drops the router's patches, so it comes after the writes.
 annotate_extracted $build_dir/final.spef
+read_constraints $constraints
 report_corner_slack
 if {$markers} {
   error "detailed route after hold repair left $markers markers"
