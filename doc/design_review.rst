@@ -130,7 +130,11 @@ and each flow run's outcome is given in its record in ``runs/``.
        (``runs/sortie_pcl_cts.rst``). On the routed top of the third pass: slice pins within 12.5 ps
        at SS (limit 10) and skew across the block 128.3 ps at SS on the flow's extraction, 110.1 ps
        in flat timing with the sign-off's parasitics (limit 100, listed; 195.5 ps in the first pass)
-       (``runs/sortie_pcl_signoff.rst``).
+       (``runs/sortie_pcl_signoff.rst``). On the routed top of the fourth pass: slice pins within
+       5.9 ps at SS and 7.6 ps at FF, skew across the block 128.0 ps at SS and 96.7 ps at FF,
+       insertion 601.8 ps at SS (listed), on the third pass's slice. The fourth pass's slice, routed
+       without the routed balance, with its sign-off's parasitics: 287.1 ps of insertion and 78.7 ps
+       of skew at SS (74.3 ps at FF), within 80 but above 60 (listed).
    * - B5
      - low
      - Fed over its whole M5 straps, the slice's drop analysis leaves out the drop along a strap
@@ -202,5 +206,6 @@ hand through the plan, and each now has the directed test or run named here.
        out, and the manufacturability script counts supply shapes on the reserved tracks as well.
      - ``make manufacturability`` on the routed top of the third pass: 0 signal, clock or supply
        shapes on the reserved M7 tracks (``runs/sortie_pcl_signoff.rst``), and it fails on a strap
-       moved onto one.
+       moved onto one. The fourth pass's stacks keep only M7 on its tracks; on its routed top the
+       count is 0 again.
 

@@ -24,7 +24,7 @@ area 12,320 um2 (54%). Detailed route: no marker, 27 minutes at twelve threads. 
 routed slice had -3.7 ps of setup at SS (two endpoints), -3.5 ps of hold at FF, and no pin over the
 slew limit (239.9 ps at most at SS, read in OpenROAD with the stage's extraction).
 
-Routed-database stage (``flow/eco.tcl``), three runs on that routed database:
+Routed-database stage (``flow/eco.tcl``), four runs on that routed database:
 
 .. list-table::
    :header-rows: 1
@@ -43,15 +43,34 @@ Routed-database stage (``flow/eco.tcl``), three runs on that routed database:
        with margins and no wire limit
      - stopped in the design rule repair (``RSZ-0074``, a global route that reached one of a net's
        two pins)
-   * - 3 (kept)
+   * - 3 (signed off, run 4 of ``runs/pcl_slice_signoff.rst``)
      - no routed balance, setup by flavour and size (25 ps margin; 129 cells, 11 of them wider),
        design rule repair only where a pin is over its limit (none was), hold under 10 ps repaired
        with a 12 ps margin (12 buffers), whole reroute (no marker in seven passes, 30 minutes)
-     - setup +1.7 ps at SS, hold +11.5 ps at FF (ss hold +34.2, ff setup +185.3)
+     - setup +1.7 ps at SS, hold +11.5 ps at FF (ss hold +34.2, ff setup +185.3); the sign-off read
+       -13.8 ps of setup on 8 endpoints
+   * - 4 (last)
+     - as 3, with the constraints read again after each extraction (the sign-off's port budgets,
+       below): the routed slice then read -3.7 ps (TNS -12.1 ps); 23 cells grew, 10 hold buffers,
+       whole reroute (no marker, 43 minutes beside the top's sign-off)
+     - setup -10.0 ps at SS on one endpoint, hold +11.4 ps at FF (ss hold +34.1, ff setup +180.7); not
+       signed off in the session
 
 The routed balance is left out: it cost 34 ps of setup that the flavour repair did not win back,
 and the second pass's balanced slice still measured 69.0 ps of skew once routed again, while the
 routed leaves spread 61.8 ps (232.5 to 294.3 ps at SS) without it. ``ROUTED_BALANCE=1`` restores it.
+Without it the kept slice measured 78.7 ps of skew at SS and 74.3 ps at FF with its sign-off's
+parasitics (``make clock-tree``), insertion 287.1 ps: within the limit of 80, above the 60 ps the
+slice is built to, and worse than the balanced 69.0 ps.
+
+Port budgets in the flow: the slice's constraints count the input and output delays from the
+register whose clock arrives nearest the mean (``at_mean_arrival``), chosen when the file is read.
+The flow read them before the extraction, on unextracted wires, and that pin arrived at 232.8 ps
+once the extraction was read, where the sign-off's choice arrives at 248.3 ps: run 3 read +1.7 ps on
+the database on which the sign-off read -13.8 ps. Reading the constraints again after the
+extraction gave -13.77 ps in OpenROAD on the same database, the sign-off's figure, with the same
+eight endpoints; the stage now does so (run 4). The global route stage reads them on its estimates
+in the same way, which this pass did not change.
 
 Second pass
 -----------

@@ -6,6 +6,25 @@ Whole runs of ``signoff run signoff/pcl_slice.toml -j 6 --record`` on the routed
 corners, each on a database that ``make slice-route slice-gds`` had just written. The first pass's
 run (SIGNOFF FAIL, 22 checks passed) is kept in the git history of this file.
 
+Run 4 (fourth pass)
+-------------------
+
+``signoff run signoff/pcl_slice.toml -j 4 --record`` on the slice routed again with margins (the
+kept run 3 of the fourth pass in ``runs/pcl_slice_route.rst``), with the feed points of the top's new
+grid, in a scratch checkout beside the top's run: SIGNOFF FAIL, 25 checks pass. Every slew,
+capacitance and hold figure passes at every corner and mode (slew 245.3 ps at most at SS, hold
++11.5 ps at FF, +34.2 at SS); ``electrical`` failed only because its pending row had nothing left to
+hold (the row is removed). Open: setup -13.8 ps at SS in ``func`` on 8 of 3,303 endpoints (TNS
+-54.9 ps), ``core_rst_n`` into the leaf stage's ``match`` registers, a tuple bank's hit flag and
+five of the first stage's clock gate enables. Drop 0.666% on VDD and 0.509% on VSS, 51.3 mW.
+
+The flow had read +1.7 ps on the same database. The gap is the port budget: the constraints count
+the input delay from the register whose clock arrives nearest the mean (``at_mean_arrival``), which
+is chosen when the file is read. The flow reads it before the extracted wires, and its pin then
+arrives at 232.8 ps with them, where the sign-off's choice arrives at 248.3 ps. Reading the
+constraints again after the extraction gave -13.77 ps in OpenROAD, the sign-off's figure, and the
+same eight endpoints.
+
 Run 3
 -----
 

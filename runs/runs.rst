@@ -345,3 +345,66 @@ record; the slice's floorplan runs share ``slice-floorplan``.
      - 0
      - 0 (routing)
      - 11,871 (cells and macros)
+   * - ``sortie_pcl_pdn`` (fourth pass)
+     - top
+     - power grid, three forms of the M5-to-M8 stacks, kit deck on a window
+     -
+     -
+     -
+     -
+     - 0 of the three rules in the window (kept form)
+     -
+   * - ``pcl_slice_route`` (fourth pass), global route
+     - slice
+     - global route with margins and a second round
+     - -14.9
+     - -14.9
+     - 11.0
+     - 0
+     -
+     - 12,320 (design area)
+   * - ``pcl_slice_route`` (fourth pass), routed-database run 3
+     - slice
+     - no routed balance, flavour and size, hold, reroute, extracted by the flow
+     - +1.7
+     - 0
+     - 11.5
+     - 0
+     - 0
+     - 12,321 (cells, taps and macros; 53.6%)
+   * - ``pcl_slice_signoff``, run 4
+     - slice
+     - sign-off, whole run (FAIL only through a stale pending row; open: slack)
+     - -13.8
+     - -54.9
+     - 11.5
+     - 0
+     - 0 (routing)
+     - 12,321
+   * - ``pcl_slice_route`` (fourth pass), routed-database run 4
+     - slice
+     - as run 3 with the constraints read again after extraction
+     - -10.0
+     - -10.0
+     - 11.4
+     - 0
+     - 0
+     -
+   * - ``sortie_pcl_route`` (fourth pass), global route
+     - top
+     - global route with margins and a 60 um wire limit
+     - -32.2
+     -
+     - 5.3
+     - 0
+     -
+     - 112,267 (design area with slices and macros)
+   * - ``sortie_pcl_route`` (fourth pass), routed-database stage
+     - top
+     - 52 flavour swaps, fill, extracted by the flow (extracted before: -54.0)
+     - -9.1
+     - -17.3
+     - -1.2
+     - 0
+     - 0
+     - 112,267 (cells, taps, slices and macros; 71.4% of the core)

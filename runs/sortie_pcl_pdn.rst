@@ -103,3 +103,41 @@ Slice margin
 The first abstract of the slice obstructed M1 to M5 only over what the slice occupies, which left
 its 1.08 um margin open. Two of the top's M5 straps ran there over the east slices. The view script
 now stretches every obstruction to the whole outline, and no top wire below M6 lies over a slice.
+
+Via stacks against the deck (fourth pass)
+-----------------------------------------
+
+The third pass's whole sign-off run failed ``drc`` on the stacks from M5 to M8: with a cut under
+the whole 1.6 um of each M8 strap and both M6 and M7 snapped to their tracks, each stack had an M6
+pad 1.514 um tall (``Max. vertical width of M6 : 640nm``, 2,160 markers in the windows read), V5
+cuts 32 nm apart on the 0.064 um M6 tracks (``Min. spacing between V5 : 33nm``, 37,896) and V7 end
+cuts with no M7 beyond them (``Min. enclosure of V7 by M7 on at least two opposite sides``, 414).
+
+Three forms were built from the same floorplan in scratch sessions, and each was streamed with the
+kit's cells and the slice's GDS; the kit's own deck then ran on a 30 x 55 um window of the spine
+(170 to 200 um by 140 to 195 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``add_pdn_connect`` M5 to M8
+     - Stack
+     - Markers of the three rules in the window
+   * - eight rows, M6 and M7 on their tracks
+     - M6 pad 0.578 um, V5 at 0.064 um
+     - V5 spacing 700, V7 enclosure 90
+   * - eight rows at a 0.128 um pitch, M6 and M7 on their tracks
+     - M6 pad 0.950 um
+     - not streamed (the pad breaks the 0.64 um limit by construction)
+   * - split cuts on M6 at 0.128 um, with and without eight rows
+     - -
+     - not streamed: the bitmap's VDD lost its connection (``PSM-0069``)
+   * - eight rows at 0.078 um, only M7 on its tracks (kept)
+     - M6 pad 0.600 um, V5, V6 and V7 at 0.078 um, the V6 stack's M7 pad 11 nm past V7's end cuts
+     - none
+
+The window held the spine's stacks only; the slices' and the bitmap's stacks are made by the same
+connect and have the same via definitions (``VIA56_8_1_78_78_M7``, ``via6_7_120_1600_8_1_78_78``,
+``via7_8_120_1600_8_1_78_78``). Each stack now has 8 cuts a level instead of 20, which raises the
+stacks' resistance; the drop is judged by the sign-off's ``ir`` on the rebuilt top. The slice's feed
+points (``make feed-points``) moved by up to 32 nm, to the centres of the new stacks.

@@ -1,6 +1,48 @@
 Top routing
 ===========
 
+Fourth pass
+-----------
+
+The top was built again from its power grid (``make top-place top-cts THREADS=8``,
+``make build/sortie_pcl/5_global_route.odb THREADS=8``, ``make build/sortie_pcl/6_route.odb
+THREADS=14``, ``make top-route top-gds THREADS=8``) on the same slice views as the third pass, with
+three changes: the grid's M5-to-M8 stacks (``runs/sortie_pcl_pdn.rst``), and design rule repair at
+placement and at both rounds of global route with 20% slew and capacitance margins and at most
+60 um of wire between repeaters (``flow/top_place.tcl``, ``flow/top_global_route.tcl``). The slice
+was being routed again at the same time in a scratch checkout, so the detailed route shared the
+machine with it for its first hour.
+
+Placement: -3.8 ps of setup at SS and -6.6 ps of hold at FF on placement estimates, 111,256 um2.
+Clock tree: +1.6 ps setup at SS, +8.8 ps hold at FF. Global route, worst slack on its estimates::
+
+    first route, before repair     ss setup  -72.5 ps   ff hold +2.4 ps
+    second route, after repair     ss setup  -59.1 ps   ff hold -2.6 ps
+    after the second round         ss setup  -32.2 ps   ff hold +5.3 ps   (ss hold +20.4, ff setup +199.6)
+
+The wire length limit took 1,736 repeaters in 1,479 nets in the first round and 977 in 847 nets in
+the second, where the global route of the first round's repeaters still left 838 nets over 60 um;
+the resizer warned that repeaters closer than 151 um add delay (``RSZ-0065``). The worst path at the
+end of the stage runs from the update engine's ``data_lower[151]`` through nine buffers to
+``u_slice1/upd_data[151]`` (-32.2 ps). No overflow; 12.9% of the tracks used.
+
+Detailed route: no marker in seven passes (16578, 3994, 3528, 156, 4, 4, 0), 1 h 44 min at fourteen
+threads (16.1 cpu-hours, 24.2 GB at its peak); 759,229 um of wire (M6 94,196 um, M7 20,844 um) and
+520,869 vias.
+
+Routed database, extracted: -54.0 ps of setup at SS (TNS -284.0 ps), -1.2 ps of hold at FF.
+``flow/top_eco.tcl`` found 52 flavour swaps in two rounds (-54.0 to -9.1 ps) and stopped on the
+hold miss, which it was written to do; it now reports the miss and leaves it to the sign-off.
+``flow/top_final.tcl`` applied the swaps. Final, on the flow's extraction::
+
+    ss setup worst slack     -9.1 ps, total negative slack      -17.3 ps
+    ss hold  worst slack     16.3 ps
+    ff setup worst slack    188.5 ps
+    ff hold  worst slack     -1.2 ps, total negative slack       -3.0 ps
+
+The setup misses are four slice pins (``u_slice1/upd_data[128]`` -9.1 ps, ``[136]``, ``[131]``,
+``u_slice0/scan_in[5]``), the hold misses four scan inputs (``u_hit_bitmap.mask[33]`` SI -1.2 ps).
+
 Third pass: global route
 ------------------------
 

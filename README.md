@@ -10,13 +10,15 @@ at the SS corner (0.63 V, 100 C) with 45 SRAM macros.
 ![Routed top level, M6 and M7: four slices in the quadrants, the spine between them](runs/sortie_pcl_routed.png)
 
 The design is not signed off. Both levels are routed to GDS with no router marker, and each has a
-whole sign-off run on record. The slice's run gives SIGNOFF OPEN: every check passes but setup at
-SS (-18.1 ps on 16 endpoints), hold at FF (-3.7 ps on one endpoint) and data slew (97 pins over
-320 ps at SS) (`runs/pcl_slice_signoff.rst`). At the top, timed on the slice's views, setup and hold
-pass at every corner and mode; its run fails the layout rules at the power grid's via stacks from
-M5 to M8 (M6 width, V5 spacing, V7 enclosure) and data slew (112 pins at SS), and its flat timing
-across both levels misses setup by 66.2 ps at SS on the update engine's write data into the slices'
-SRAMs (`runs/sortie_pcl_signoff.rst`). What is open stands in `signoff/pending`.
+whole sign-off run on record. The slice, routed again with margins, fails one item: setup at SS,
+-13.8 ps on 8 endpoints from `core_rst_n`; slew, capacitance and hold now pass at every corner
+(run 4, `runs/pcl_slice_signoff.rst`). Its last routed-database run, which reads the constraints again
+after extraction as the sign-off does, stands at -10.0 ps on one endpoint in the flow and has no
+sign-off run yet. The top, built again from its power grid on the third pass's slice, now passes the
+layout rules and data slew; it misses setup by 9.1 ps at SS on three write-data pins of one slice and
+hold by 1.2 ps at FF on four scan inputs, on the slice's views, and its flat timing across both
+levels misses setup by 44.3 ps at SS (`runs/sortie_pcl_signoff.rst`). What is open stands in
+`signoff/pending`.
 
 RTL freeze: the RTL is frozen at commit 11bd9a1. A later RTL change needs a reason from a report, a
 review or a failing test, and is recorded in `runs/rtl-freeze.rst`; two such changes, to simulation-only
@@ -30,17 +32,17 @@ SRAM is an estimate.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C | 943 ps | slice, sign-off: setup -18.1 ps (SS), hold -3.7 ps (FF), miss; top, sign-off on the slice's views: setup and hold pass at every corner; flat across both levels: setup -66.2 ps (SS), hold -3.7 ps (FF), miss | `runs/pcl_slice_signoff.rst` (run 2), `runs/sortie_pcl_signoff.rst` (third pass) |
+| Core clock at SS, 0.63 V, 100 C | 943 ps | slice, sign-off: setup -13.8 ps (SS), hold +11.5 ps (FF), miss; top, sign-off on the slice's views: setup -9.1 ps (SS), hold -1.2 ps (FF), miss; flat across both levels: setup -44.3 ps (SS), hold -3.7 ps (FF), miss | `runs/pcl_slice_signoff.rst` (run 4), `runs/sortie_pcl_signoff.rst` (fourth pass) |
 | Lookup rate | at least 1,060 M/s | 1,060.4 M/s | `signoff --only bench`, `+test=workload` |
 | Key to result | at most 14 cycles | 11 cycles | same |
-| Cells as placed | about 94,000 | 83,456 standard cells in the routed block (31,428 at the top, 13,007 in each slice), fillers and taps aside; 58,135 at synthesis | `make cell-mix`, `runs/cell_count.rst` |
+| Cells as placed | about 94,000 | 89,934 standard cells in the routed block of the fourth pass (37,906 at the top, 13,007 in each third-pass slice), fillers and taps aside; the fourth pass's slice has 15,167; 58,135 at synthesis | `make cell-mix`, `runs/cell_count.rst` |
 | SRAM macros | 45 | 45 | `runs/cell_count.rst` |
-| Slice starting utilization | 50% | 49.9% at the start, 52.2% routed; top 70.8% routed | `make cell-mix` |
-| SLVT share | at most 25% of cells | slice 0.9% routed (111 of 13,007); block 0.8% (709 of 83,456) | `make cell-mix` |
-| Clock insertion | 350 ps slice, 595 ps block | slice 310.1 ps (SS, routed, clock-tree check with the sign-off's parasitics); block 628.9 ps at SS on the flow's extraction, 595.5 ps in flat timing, miss | `make clock-tree`, `make flat-timing`, `runs/sortie_pcl_signoff.rst` |
-| Clock skew | 80 ps slice, 100 ps block | slice 69.0 ps (SS) and 53.8 ps (FF), above the 60 it is built to; block 128.3 ps at SS (98.6 at FF) on the flow's extraction, 110.1 ps in flat timing, slice pins within 12.5 ps (limit 10), miss | `make clock-tree`, `make flat-timing` |
+| Slice starting utilization | 50% | 49.9% at the start, 53.6% routed (fourth pass); top 71.4% routed | `make cell-mix` |
+| SLVT share | at most 25% of cells | slice 3.4% routed (520 of 15,167, fourth pass); block 1.8% (1,649 of 89,934) | `make cell-mix` |
+| Clock insertion | 350 ps slice, 595 ps block | slice 287.1 ps (SS, fourth pass, clock-tree check with the sign-off's parasitics); block 601.8 ps at SS on the flow's extraction (miss), 581.1 ps in flat timing | `make clock-tree`, `make flat-timing`, `runs/sortie_pcl_signoff.rst` |
+| Clock skew | 80 ps slice, 100 ps block | slice 78.7 ps (SS) and 74.3 ps (FF), above the 60 it is built to; block 128.0 ps at SS (96.7 at FF) on the flow's extraction, 116.5 ps in flat timing, miss; slice pins within 5.9 ps (limit 10) | `make clock-tree`, `make flat-timing` |
 | Static IR drop | 1% slice, 2% top | slice 0.69% (4.85 mV), fed at the top's via stacks; top 1.31% with the slices' power (power and ir run alone, 248.5 mW), 2.00% in all | `runs/pcl_slice_signoff.rst`, `runs/sortie_pcl_signoff.rst` |
-| Manufacturability counts | all zero | slice: 171 clock shapes off M4 and M5 (131.7 um); top: 1,828 clock shapes off M6 and M7 (2,306.2 um); reserved M7 tracks and padding clean at both | `make manufacturability` |
+| Manufacturability counts | all zero | slice: 123 clock shapes off M4 and M5 (100.1 um); top: 1,403 clock shapes off M6 and M7 (1,227.3 um); reserved M7 tracks and padding clean at both | `make manufacturability` |
 | Line and branch coverage | at least 90% | 100% and 100% | `signoff --only coverage` |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 96.7% and 90%; top 90% and 75% | `signoff` (mutants) |
 
