@@ -197,7 +197,9 @@ hand through the plan, and each now has the directed test or run named here.
      - The top's ``ir`` check and ``make ir-share`` on the sign-off runs of both levels: on the
        third pass's whole top run it failed (44.1 mW analysed, no slice power); with
        ``macro_mw.pcl_slice`` set, a run of ``power`` and ``ir`` alone gives 248.5 mW and passes,
-       2.002% on VDD in all (``runs/sortie_pcl_signoff.rst``). The whole run is not repeated yet.
+       2.002% on VDD in all (``runs/sortie_pcl_signoff.rst``). The fourth pass's whole top run,
+       with the setting: 249.2 mW, ``ir`` passes (1.472% on VDD), ``make ir-share`` passes
+       (2.165% on VDD in all).
    * - R5
      - medium
      - The M5-to-M8 via stacks need M7 pads, which could sit on the reserved M7 tracks, while the

@@ -5,36 +5,36 @@ pcl_slice,bench_latency_cycles,11
 pcl_slice,bench_mlookups_per_s,1060.4
 pcl_slice,bench_traffic_end_ns,20382.9
 pcl_slice,bench_traffic_start_ns,18026.4
-pcl_slice,cell_area_um2,1617.21
+pcl_slice,cell_area_um2,1942.7
 pcl_slice,core_area_um2,22989.3
 pcl_slice,die_area_um2,23649
 pcl_slice,excepted_endpoints,1868
 pcl_slice,exceptions,6
-pcl_slice,hold_slack_ns,-0.0037
+pcl_slice,hold_slack_ns,0.011459
 pcl_slice,multicycles,1
 pcl_slice,period_ns,0.943
-pcl_slice,power_mw,51.0901
-pcl_slice,setup_slack_ns,-0.018118
+pcl_slice,power_mw,51.2958
+pcl_slice,setup_slack_ns,-0.013842
 pcl_slice,synth_cells,8849
 pcl_slice,timed_endpoints,6662
-pcl_slice,wire_length_um,235870
+pcl_slice,wire_length_um,240322
 sortie_pcl,bench_cycles,21858
 sortie_pcl,bench_init_cycles,259
 sortie_pcl,bench_latency_cycles,11
 sortie_pcl,bench_mlookups_per_s,1060.4
 sortie_pcl,bench_traffic_end_ns,20382.9
 sortie_pcl,bench_traffic_start_ns,18026.4
-sortie_pcl,cell_area_um2,5168.96
+sortie_pcl,cell_area_um2,6036
 sortie_pcl,core_area_um2,157248
 sortie_pcl,die_area_um2,159641
 sortie_pcl,excepted_endpoints,4740
 sortie_pcl,exceptions,18
-sortie_pcl,hold_slack_ns,0.001931
+sortie_pcl,hold_slack_ns,-0.00121
 sortie_pcl,max_delays_ns,0.943
 sortie_pcl,multicycles,1
 sortie_pcl,period_ns,0.943
-sortie_pcl,power_mw,44.0728
-sortie_pcl,setup_slack_ns,0.000888
+sortie_pcl,power_mw,249.228
+sortie_pcl,setup_slack_ns,-0.009082
 sortie_pcl,synth_cells,22494
 sortie_pcl,timed_endpoints,32652
-sortie_pcl,wire_length_um,763174
+sortie_pcl,wire_length_um,759229

@@ -1,6 +1,50 @@
 Top sign-off
 ============
 
+Fourth pass: whole run
+----------------------
+
+``signoff run signoff/sortie_pcl.toml -j 12 --record`` on the top built again from its power grid
+(``runs/sortie_pcl_route.rst``, fourth pass), with the third pass's slice views and GDS and
+``macro_mw.pcl_slice`` set. Checks as reported in ``build/signoff_sortie_pcl.log`` (the slice's own
+run 4 and a second routed-database run of the slice shared the machine for most of it):
+
+- pass: lock, size, structure, design, equiv, bench, coverage, rtl, gatesim, grid, crossings,
+  placement, mutants, lvs, power, parasitics, corners, clocks, constrained, exceptions, sdc, macros,
+  ir (2 of 2 items, with each slice copy's 51.1 mW: 1.472% on VDD and 1.456% on VSS, against 1.31%
+  with the third pass's twenty cuts a stack level; ``scripts/ir_share.py`` with the slice's run 3:
+  2.165% on VDD in all, 2.049% on VSS, pass);
+- ``drc``: no marker in a judged rule on the 324 windows that the deck ran on (161,932 markers lie
+  in 16 rules that stock blocks break too); it failed only on its stale pending row, now removed.
+  The third pass had 40,470 judged markers at the grid's via stacks;
+- ``electrical``: no pin over a slew or capacitance limit at any corner; failed only on its stale
+  pending row, now removed (third pass: 112 pins over 320 ps at SS);
+- ``slack``: 33 of 36 items; setup -9.1 ps at SS in ``func`` on 3 of 16,166 endpoints
+  (``u_update_engine.data_lower[128]`` to ``u_slice1/upd_data[128]``, 14.4 ps in all), hold -1.2 ps
+  at FF in both modes on 4 scan inputs (``u_hit_bitmap.mask[20]`` to ``u_hit_bitmap.mask[33]/SI``),
+  the flow's own figures on the same database;
+- ``routing``: 6 of 6 items; ``goals`` 2 of 2 (249.2 mW);
+- ``levels``: open, as its pending row says: the slice in this top is the third pass's, whose
+  whole run (run 3) is OPEN.
+
+Verdict: SIGNOFF FAIL, 25 checks passed; failed: drc and electrical (stale pending rows only) and
+slack; open: levels; not applicable: frozen, antenna, rebuilt, faults, record (108 minutes at
+twelve cores). With the two stale rows removed, what fails is the top's slack alone.
+
+Flat timing (``make flat-timing MODE=func`` at SS and FF, this run's netlist and parasitics with the
+third pass's slice run): setup -44.3 ps at SS (TNS -2,599.9 ps; third pass -66.2 ps), the update
+engine's ``data_lower[7]`` into a slice1 SRAM's write data, launched at 547.3 ps and captured at
+470.2 ps; hold +16.3 ps at SS and -3.7 ps at FF (TNS -17.7 ps); core clock insertion 581.1 ps and
+skew 116.5 ps at SS, 390.1 ps and 84.2 ps at FF. Shift mode was not run on this pass.
+
+Clock tree (``make clock-tree`` on ``build/sortie_pcl/final.odb`` with the flow's ``final.spef``):
+slice pins within 5.9 ps at SS and 7.6 ps at FF (pass; third pass 12.5 ps), skew across the block
+128.0 ps at SS (limit 100) and 96.7 ps at FF, insertion to any sink 601.8 ps at SS (limit 595) and
+402.6 ps at FF. Manufacturability: 1,403 clock wire shapes off M6 and M7 (1,227.3 um; third pass
+1,828), no signal, clock or supply shape on a reserved M7 track, 11,197 padded cells clean. Cell mix:
+1,205 of 37,906 top cells SLVT (3.2%), block 1,649 of 89,934 (1.8%), utilization 71.4%. Scan shift
+on the final top netlist (``STAGE=final LEVELS=sortie_pcl scripts/scan_shift.sh``): 36 of 36 chains.
+
 Third pass: whole run
 ---------------------
 

@@ -17,7 +17,9 @@ after extraction as the sign-off does, stands at -10.0 ps on one endpoint in the
 sign-off run yet. The top, built again from its power grid on the third pass's slice, now passes the
 layout rules and data slew; it misses setup by 9.1 ps at SS on three write-data pins of one slice and
 hold by 1.2 ps at FF on four scan inputs, on the slice's views, and its flat timing across both
-levels misses setup by 44.3 ps at SS (`runs/sortie_pcl_signoff.rst`). What is open stands in
+levels misses setup by 44.3 ps at SS (`runs/sortie_pcl_signoff.rst`). Its whole run gives SIGNOFF
+FAIL with 25 checks passed: slack fails, and drc and electrical fail only on pending rows that had
+nothing left to hold, now removed. What is open stands in
 `signoff/pending`.
 
 RTL freeze: the RTL is frozen at commit 11bd9a1. A later RTL change needs a reason from a report, a
@@ -41,7 +43,7 @@ SRAM is an estimate.
 | SLVT share | at most 25% of cells | slice 3.4% routed (520 of 15,167, fourth pass); block 1.8% (1,649 of 89,934) | `make cell-mix` |
 | Clock insertion | 350 ps slice, 595 ps block | slice 287.1 ps (SS, fourth pass, clock-tree check with the sign-off's parasitics); block 601.8 ps at SS on the flow's extraction (miss), 581.1 ps in flat timing | `make clock-tree`, `make flat-timing`, `runs/sortie_pcl_signoff.rst` |
 | Clock skew | 80 ps slice, 100 ps block | slice 78.7 ps (SS) and 74.3 ps (FF), above the 60 it is built to; block 128.0 ps at SS (96.7 at FF) on the flow's extraction, 116.5 ps in flat timing, miss; slice pins within 5.9 ps (limit 10) | `make clock-tree`, `make flat-timing` |
-| Static IR drop | 1% slice, 2% top | slice 0.69% (4.85 mV), fed at the top's via stacks; top 1.31% with the slices' power (power and ir run alone, 248.5 mW), 2.00% in all | `runs/pcl_slice_signoff.rst`, `runs/sortie_pcl_signoff.rst` |
+| Static IR drop | 1% slice, 2% top | slice 0.666% (run 4), fed at the top's via stacks; top 1.472% on VDD with the slices' power (fourth pass's whole run, 249.2 mW, eight cuts a stack level), 2.165% in all with the third pass's slice (`make ir-share`) | `runs/pcl_slice_signoff.rst`, `runs/sortie_pcl_signoff.rst` |
 | Manufacturability counts | all zero | slice: 123 clock shapes off M4 and M5 (100.1 um); top: 1,403 clock shapes off M6 and M7 (1,227.3 um); reserved M7 tracks and padding clean at both | `make manufacturability` |
 | Line and branch coverage | at least 90% | 100% and 100% | `signoff --only coverage` |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 96.7% and 90%; top 90% and 75% | `signoff` (mutants) |
