@@ -1,4 +1,4 @@
-# Hold repair on the routed database, fill and final views
+# Hold repair on the routed database and fill
 
 source flow/setup.tcl
 source flow/parasitics.tcl
@@ -170,12 +170,11 @@ if {[file exists $build_dir/eco.drc.rpt]} {
 }
 puts "detailed route after hold repair: $markers markers"
 
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/final.v
+# flow/flavour.tcl and flow/flavour_final.tcl take this database on to the final one.
+write_db $build_dir/eco.odb
 
-# Time the final wires. The extraction drops the router's patches, so it comes after the writes.
-annotate_extracted $build_dir/final.spef
+# Time the routed wires. The extraction drops the router's patches, so it comes after the write.
+annotate_extracted $build_dir/eco.spef
 read_constraints $constraints
 report_corner_slack
 if {$markers} {

@@ -47,15 +47,16 @@ estimate_parasitics -global_routing
 report_corner_slack
 
 # A second round on the new routes, routing only the nets that it changes. Hold is repaired here
-# too with a small margin, since a hold repair on the routed top means routing it again from the
-# start, which took 3 h 40 min in the first pass.
+# too with a margin, since a hold repair on the routed top means routing it again from the start,
+# which took 3 h 40 min in the first pass. The margin is 10 ps: with 5 the fourth pass left +5.3 ps
+# at FF here and -1.2 ps on four scan inputs once routed and extracted.
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design {*}$drv_margins
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10 -repair_tns 100
 set_dont_use $dont_use_cells
 detailed_placement
 check_placement -verbose

@@ -102,3 +102,17 @@ $(4): $(4:.odb=.sum)
 	  || { tail -n 30 $(BUILD)/$(1)/$(2).log; exit 1; }
 	@grep -E 'detailed route.*markers' $(BUILD)/$(1)/$(2).log
 endef
+
+# Setup repair on a routed level by threshold flavour: one session finds the swaps, a second applies
+# them to the routed database, whose wires all stay. $(1) level, $(2) routed database, $(3) more
+# inputs, $(4) slice views at the top
+define flavour_rules
+$(eval $(call content_stamp,$(BUILD)/$(1)/eco_swaps.sum,$(2) $(3) flow/flavour.tcl flow/parasitics.tcl flow/setup.tcl constraints/$(1).func.sdc))
+$(BUILD)/$(1)/eco_swaps.sum: $(2) $(3)
+$(BUILD)/$(1)/eco_swaps.txt: $(BUILD)/$(1)/eco_swaps.sum
+	@echo "flavour swaps of $(1)"
+	@LEVEL=$(1) VIEWS_DIR=$(or $(4),$(VIEWS_DIR)) THREADS=$(THREADS) $(OPENROAD) flow/flavour.tcl > $(BUILD)/$(1)/flavour.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/flavour.log; exit 1; }
+	@grep -E 'flavour swaps written' $(BUILD)/$(1)/flavour.log
+$(eval $(call route_rules,$(1),flavour_final,$(2) $(BUILD)/$(1)/eco_swaps.txt $(3) flow/parasitics.tcl,$(BUILD)/$(1)/final.odb,$(4)))
+endef

@@ -76,16 +76,8 @@ $(eval $(call top_shared_stage_rules,scan,2_scan.odb,$(TOP_DIR)/2_pdn.odb))
 $(eval $(call top_shared_stage_rules,stitch,3_stitch.odb,$(TOP_DIR)/3_global_place.odb))
 $(eval $(call top_stage_rules,global_route,5_global_route.odb,$(TOP_DIR)/4_cts.odb $(FINAL_SLICE_VIEWS),$(FINAL_VIEWS_DIR)))
 $(eval $(call route_rules,sortie_pcl,detail_route,$(TOP_DIR)/5_global_route.odb,$(TOP_DIR)/6_route.odb,$(FINAL_VIEWS_DIR)))
-# Setup repair on the routed top by threshold flavour: one session finds the swaps, a second applies
-# them to the routed database, whose wires all stay.
-$(eval $(call content_stamp,$(TOP_DIR)/eco_swaps.sum,$(TOP_DIR)/6_route.odb $(FINAL_SLICE_VIEWS) flow/top_eco.tcl flow/parasitics.tcl flow/setup.tcl constraints/sortie_pcl.func.sdc))
-$(TOP_DIR)/eco_swaps.sum: $(TOP_DIR)/6_route.odb $(FINAL_SLICE_VIEWS)
-$(TOP_DIR)/eco_swaps.txt: $(TOP_DIR)/eco_swaps.sum
-	@echo "flavour swaps of sortie_pcl"
-	@LEVEL=sortie_pcl VIEWS_DIR=$(FINAL_VIEWS_DIR) THREADS=$(THREADS) $(OPENROAD) flow/top_eco.tcl > $(TOP_DIR)/top_eco.log 2>&1 \
-	  || { tail -n 30 $(TOP_DIR)/top_eco.log; exit 1; }
-	@grep -E 'flavour swaps written' $(TOP_DIR)/top_eco.log
-$(eval $(call route_rules,sortie_pcl,top_final,$(TOP_DIR)/6_route.odb $(TOP_DIR)/eco_swaps.txt $(FINAL_SLICE_VIEWS) flow/parasitics.tcl,$(TOP_DIR)/final.odb,$(FINAL_VIEWS_DIR)))
+# Setup repair on the routed top by threshold flavour (flavour_rules in mk/flow.mk)
+$(eval $(call flavour_rules,sortie_pcl,$(TOP_DIR)/6_route.odb,$(FINAL_SLICE_VIEWS),$(FINAL_VIEWS_DIR)))
 
 # Picture of the placed top, 1,000 pixels across: the macros, the pins on M4 and M6 and a map of the
 # cell density, since single cells are too small to draw at this scale. The power grid is left out.

@@ -13,7 +13,9 @@ $(eval $(call stage_rules,pcl_slice,global_route,$(BUILD)/pcl_slice/cts.odb))
 
 # detailed route, then the hold repair on the routed database
 $(eval $(call route_rules,pcl_slice,detail_route,$(BUILD)/pcl_slice/global_route.odb,$(BUILD)/pcl_slice/route.odb))
-$(eval $(call route_rules,pcl_slice,eco,$(BUILD)/pcl_slice/route.odb flow/parasitics.tcl flow/clock.tcl flow/eco_clock.tcl,$(BUILD)/pcl_slice/final.odb))
+$(eval $(call route_rules,pcl_slice,eco,$(BUILD)/pcl_slice/route.odb flow/parasitics.tcl flow/clock.tcl flow/eco_clock.tcl,$(BUILD)/pcl_slice/eco.odb))
+# then the setup repair by threshold flavour (flavour_rules in mk/flow.mk)
+$(eval $(call flavour_rules,pcl_slice,$(BUILD)/pcl_slice/eco.odb))
 
 slice-route: $(BUILD)/pcl_slice/final.odb
 

@@ -1,13 +1,26 @@
-# Top: the routed database with the flavour swaps of flow/top_eco.tcl, fill and final views
+# A level's routed database with the flavour swaps of flow/flavour.tcl, fill and final views
 
 source flow/setup.tcl
 source flow/parasitics.tcl
-open_top_stage $build_dir/6_route.odb
+switch $level {
+  pcl_slice {
+    open_stage $build_dir/eco.odb
+  }
+  sortie_pcl {
+    open_top_stage $build_dir/6_route.odb
+  }
+}
 set block [ord::get_db_block]
 set db [ord::get_db]
 set ::clock_tree_built 1
-read_constraints $constraints
-set_max_transition 320 [current_design]
+proc read_level_constraints {} {
+  global constraints level
+  read_constraints $constraints
+  if {$level eq "sortie_pcl"} {
+    set_max_transition 320 [current_design]
+  }
+}
+read_level_constraints
 
 # Give every net that shares its name with an instance a name of its own, as at the slice: a SPEF
 # node of such a net reads as the instance's pin, and the timer then drops its extracted wires.
@@ -54,7 +67,8 @@ if {[llength $open_nets]} {
 }
 puts "detailed route: no wire changed by the swaps, 0 markers at the routing stage"
 
-# Fill the free sites, with the fillers of all three threshold flavours.
+# Fill the free sites, with the fillers of all three threshold flavours (the slice's routed-database
+# stage has filled already, and none is added there).
 apply_padding
 filler_placement [concat {*}[lmap flavour {L R SL} {list FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour}]]
 check_placement -verbose
@@ -66,6 +80,7 @@ write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/final.v
 
 # Time the final wires. The extraction drops the router's patches, so it comes after the writes.
 annotate_extracted $build_dir/final.spef
+read_level_constraints
 report_corner_slack
 report_check_types -max_slew -max_capacitance -violators
 set reports $build_dir/final

@@ -1,0 +1,293 @@
+# Setup repair on a level's routed database by threshold flavour. This session finds the swaps and
+# writes them out; flow/flavour_final.tcl applies them to the routed database in a session of its
+# own, since every net of a cell that the resizer swaps loses its detailed wire here (165 nets were
+# left open at the top when this session wrote the database itself).
+#
+# The slice starts from its routed-database stage (flow/eco.tcl: hold repair, routed again, filled),
+# the top from its detailed route.
+
+source flow/setup.tcl
+source flow/parasitics.tcl
+switch $level {
+  pcl_slice {
+    open_stage $build_dir/eco.odb
+    set spef $build_dir/flavour.spef
+  }
+  sortie_pcl {
+    open_top_stage $build_dir/6_route.odb
+    set spef $build_dir/route.spef
+  }
+}
+set block [ord::get_db_block]
+set db [ord::get_db]
+apply_padding
+set ::clock_tree_built 1
+proc read_level_constraints {} {
+  global constraints level
+  read_constraints $constraints
+  if {$level eq "sortie_pcl"} {
+    set_max_transition 320 [current_design]
+  }
+}
+read_level_constraints
+
+# Give every net that shares its name with an instance a name of its own, as in flow/eco.tcl: a SPEF
+# node of such a net reads as the instance's pin, and the timer then drops its extracted wires.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
+# Time the routed wires as extracted, and read the constraints again then: their port budgets count
+# from the register whose clock arrives nearest the mean, chosen when the file is read (flow/eco.tcl).
+annotate_extracted $spef
+read_level_constraints
+report_corner_slack
+report_check_types -max_slew -max_capacitance -violators
+
+# What this stage leaves out, and why (runs/sortie_pcl_route.rst):
+# - Design rule repair. On the routed top the resizer stopped on its first net (RSZ-0074, a global
+#   route that reached one of a net's 24 pins), both on the stored guides and after a new global
+#   route.
+# - Routing only the nets that a repair touches. With 16 nets taken up after five cells grew, the
+#   detailed router reached 1.45 million markers half way through its first pass.
+# So the setup repair may only change a cell's threshold flavour, which keeps its size and pins, and
+# every wire stays.
+
+# The setup slack that the stage aims for at SS, in ps: the slice's sign-off read its setup within
+# 0.1 ps of the flow once the constraints were read after extraction, so the margin is small.
+set setup_target 5.0
+# The hold slack, in ps, below which no swap may take the worst hold at either corner.
+set hold_floor 10.0
+
+# Whether a change of master keeps the cell's layout: the kit's threshold flavours of a cell share
+# their size and pins, and differ in the implant only.
+proc same_layout {old new} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $old {} old_base
+  regsub {_ASAP7_75t_(L|R|SL)$} $new {} new_base
+  return [expr {$old_base eq $new_base}]
+}
+
+proc worst_slack {corner side} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+}
+proc worst_hold {} {
+  return [expr {min([worst_slack ss min], [worst_slack ff min])}]
+}
+
+# The resizer's changes reach the global router, which holds no routes of a database read from disk
+# and crashes on them (signal 11 in GlobalRouter::addDirtyNet) unless its incremental mode is open.
+global_route -start_incremental
+
+set original [dict create]
+foreach inst [$block getInsts] {
+  dict set original [$inst getName] [[$inst getMaster] getName]
+}
+
+# 1. Data paths. Repair setup, then take every change of size back to the cell's own size in the
+# flavour that the repair chose, and repeat while that gains.
+for {set round 1} {$round <= 3} {incr round} {
+  set before [worst_slack ss max]
+  if {$before >= $setup_target} break
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_timing -setup -setup_margin $setup_target -repair_tns 100 -match_cell_footprint -skip_buffering \
+    -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_size_down -skip_last_gasp
+  set swapped 0
+  set restored 0
+  foreach inst [$block getInsts] {
+    set old [dict get $masters [$inst getName]]
+    set new [[$inst getMaster] getName]
+    if {$old eq $new} continue
+    if {[same_layout $old $new]} {
+      incr swapped
+      continue
+    }
+    regexp {_ASAP7_75t_(L|R|SL)$} $new -> flavour
+    regsub {_ASAP7_75t_(L|R|SL)$} $old "_ASAP7_75t_$flavour" own_size
+    set master [$db findMaster $own_size]
+    if {$master eq "NULL"} {
+      set master [$db findMaster $old]
+    }
+    $inst swapMaster $master
+    incr restored
+  }
+  set after [worst_slack ss max]
+  puts [format "flavour round %d: %d flavour swaps kept, %d size changes taken back, worst setup %.1f to %.1f ps" \
+    $round $swapped $restored $before $after]
+  if {$after <= $before + 0.5} break
+}
+report_corner_slack
+
+# 2. Clocks. Where a path still misses the target, the clock of its capture register may come
+# later, and the clock of its launch register earlier, through the buffers that drive that clock
+# pin alone (the tree builder's clock_split and clock_balance buffers): each is made one flavour
+# slower (SL to L to R) on the capture side or faster (R to L to SL) on the launch side, and a
+# launching or capturing flop is made SL, one change at a time. A change stays only if the path's
+# endpoint gains, the worst hold at either corner stays above the floor (or where it was), the
+# register's paths on its other side (those it launches, for a capture register; those it
+# captures, for a launch register) do not fall below the target or the endpoint's new slack, and
+# the register's clock stays within the latest and earliest register clock arrivals at the start of
+# this step, so that the tree's skew does not grow. Every change keeps the cell's layout, as above.
+proc worst_path_slack {args} {
+  set ends [find_timing_paths -path_delay max -scenes ss {*}$args -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    return 1e9
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+proc next_flavour {master_name direction} {
+  set order [dict get {slower {SL L R} faster {R L SL}} $direction]
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master_name -> base flavour]} {
+    return ""
+  }
+  set index [lsearch -exact $order $flavour]
+  if {$index < 0 || $index == [llength $order] - 1} {
+    return ""
+  }
+  return $base[lindex $order [expr {$index + 1}]]
+}
+proc is_flop {cell} {
+  return [regexp {^(SDF|DFF)} [get_property $cell ref_name]]
+}
+# The buffers that drive only this clock path's register, nearest first. clock_pins runs from the
+# register's clock pin back to the clock's source.
+proc dedicated_clock_buffers {clock_pins} {
+  set buffers {}
+  for {set i 1} {$i + 1 < [llength $clock_pins]} {incr i 2} {
+    set driver [lindex $clock_pins $i]
+    set cell [get_cells -of_objects $driver]
+    if {![string match "BUF*" [get_property $cell ref_name]]} break
+    set net [get_nets -of_objects $driver]
+    if {[llength [get_pins -of_objects $net -filter "direction == input"]] != 1} break
+    lappend buffers $cell
+  }
+  return $buffers
+}
+proc register_clock_bounds {} {
+  set latest -1e9
+  set earliest 1e9
+  foreach pin [all_registers -clock_pins] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    set earliest [expr {min($earliest, [get_property $pin arrival_min_rise])}]
+  }
+  return [list $earliest $latest]
+}
+# side: capture or launch
+proc try_swap {cell master_name end_pin register clock_pin side} {
+  global setup_target hold_floor earliest_clock latest_clock
+  set inst [sta::sta_to_db_inst $cell]
+  set old [[$inst getMaster] getName]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    return 0
+  }
+  set other_side [dict get {capture -from launch -to} $side]
+  set setup_before [worst_path_slack -to $end_pin]
+  set hold_before [worst_hold]
+  set other_before [worst_path_slack $other_side $register]
+  $inst swapMaster $master
+  set setup_after [worst_path_slack -to $end_pin]
+  set hold_after [worst_hold]
+  set other_after [worst_path_slack $other_side $register]
+  set late [get_property $clock_pin arrival_max_rise]
+  set early [get_property $clock_pin arrival_min_rise]
+  if {$setup_after > $setup_before + 0.1 && $hold_after >= min($hold_before, $hold_floor)
+      && $other_after >= min($other_before, $setup_target, $setup_after)
+      && $late <= $latest_clock && $early >= $earliest_clock} {
+    puts [format "  %s side %s %s -> %s: setup %.1f to %.1f ps, worst hold %.1f ps, other side %.1f ps" \
+      $side [get_full_name $cell] $old $master_name $setup_before $setup_after $hold_after $other_after]
+    return 1
+  }
+  $inst swapMaster [[ord::get_db] findMaster $old]
+  return 0
+}
+lassign [register_clock_bounds] earliest_clock latest_clock
+puts [format "register clock arrivals from %.1f to %.1f ps" $earliest_clock $latest_clock]
+set clock_swaps 0
+for {set round 1} {$round <= 4} {incr round} {
+  set ends [find_timing_paths -path_delay max -scenes ss -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $setup_target -sort_by_slack]
+  if {[llength $ends] == 0} break
+  # The search's path objects go stale once a cell changes, so each path's registers and buffers
+  # are taken first: {side end_pin register clock_pin buffers}.
+  set candidates {}
+  foreach path_end $ends {
+    set end_pin [$path_end pin]
+    set capture_path [$path_end target_clk_path]
+    if {$capture_path ne "NULL"} {
+      set clock_pins [$capture_path pins]
+      set register [get_cells -of_objects $end_pin]
+      if {[is_flop $register]} {
+        lappend candidates [list capture $end_pin $register [lindex $clock_pins 0] [dedicated_clock_buffers $clock_pins]]
+      }
+    }
+    # The path at the startpoint runs from the launch register's output back through its clock pin
+    # to the clock's source; from an input port it holds the port alone.
+    set start_pins [[[$path_end path] start_path] pins]
+    if {[llength $start_pins] >= 2} {
+      set register [get_cells -of_objects [lindex $start_pins 0]]
+      if {$register ne "" && [get_full_name $register] eq [get_full_name [get_cells -of_objects [lindex $start_pins 1]]]} {
+        set clock_pins [lrange $start_pins 1 end]
+        lappend candidates [list launch $end_pin $register [lindex $clock_pins 0] [dedicated_clock_buffers $clock_pins]]
+      }
+    }
+  }
+  set kept 0
+  foreach candidate $candidates {
+    lassign $candidate side end_pin register clock_pin buffers
+    if {[worst_path_slack -to $end_pin] >= $setup_target} continue
+    if {[is_flop $register]} {
+      set fast ""
+      regsub {_ASAP7_75t_(L|R)$} [get_property $register ref_name] {_ASAP7_75t_SL} fast
+      if {$fast ne "" && $fast ne [get_property $register ref_name]} {
+        incr kept [try_swap $register $fast $end_pin $register $clock_pin $side]
+      }
+    }
+    foreach buffer $buffers {
+      if {[worst_path_slack -to $end_pin] >= $setup_target} break
+      set next [next_flavour [get_property $buffer ref_name] [dict get {capture slower launch faster} $side]]
+      if {$next ne ""} {
+        incr kept [try_swap $buffer $next $end_pin $register $clock_pin $side]
+      }
+    }
+  }
+  incr clock_swaps $kept
+  puts [format "clock flavour round %d: %d endpoints under %.1f ps, %d changes kept, worst setup %.1f ps" \
+    $round [llength $ends] $setup_target $kept [worst_slack ss max]]
+  if {$kept == 0} break
+}
+report_corner_slack
+set hold [worst_hold]
+puts [format "worst hold slack %.1f ps" $hold]
+# A hold miss is left to the sign-off, which judges it with its own extraction: its buffers would
+# need the whole level routed again (1 h 16 min at fourteen threads for the top's third pass).
+if {$hold < 0.0} {
+  puts [format "WARNING: hold misses by %.1f ps on the routed level, which this stage does not repair" $hold]
+  report_checks -path_delay min -scenes ff -group_path_count 10 -endpoint_path_count 1 -format end
+}
+report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 -format end
+
+# Write each cell whose master changed, with its new master; each is a flavour swap.
+set channel [open $build_dir/eco_swaps.txt w]
+puts $channel "# Generated by flow/flavour.tcl: instance and new master of each threshold flavour swap"
+set count 0
+foreach inst [$block getInsts] {
+  set old [dict get $original [$inst getName]]
+  set new [[$inst getMaster] getName]
+  if {$old ne $new} {
+    if {![same_layout $old $new]} {
+      error "[$inst getName] changed from $old to $new, which is no flavour swap"
+    }
+    puts $channel [list [$inst getName] $new]
+    incr count
+  }
+}
+close $channel
+puts "$count flavour swaps written to $build_dir/eco_swaps.txt ($clock_swaps in step 2)"
