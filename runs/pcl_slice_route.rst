@@ -1,6 +1,46 @@
 Slice routing
 =============
 
+Fifth pass
+----------
+
+The routed database of the fourth pass's run 4 (below) had -10.0 ps of setup at SS on one endpoint,
+``core_rst_n`` into ``g_tuple[0].u_bank.hit``, whose data path is SLVT end to end. No cell was
+routed again. Two new stages follow the routed-database stage, which now writes ``eco.odb``:
+
+- ``flow/flavour.tcl`` (the top's former ``flow/top_eco.tcl``, now for both levels) repairs setup
+  by threshold flavour only, then, where a path still misses its 5 ps target, changes the flavour of
+  the buffers that drive the capture register's clock pin alone (later) or the launch register's
+  (earlier), and makes that register SLVT. A change stays only if the endpoint gains, the worst hold
+  stays above 10 ps, the register's other paths keep the target, and its clock stays within the
+  register arrivals at the start of the step (no more skew). It writes ``eco_swaps.txt``.
+- ``flow/flavour_final.tcl`` (the former ``flow/top_final.tcl``) applies the swaps to the routed
+  database, checks that every net keeps its wire, and writes the final views.
+
+On the slice (``LEVEL=pcl_slice THREADS=8 openroad flow/flavour.tcl``, 1.5 minutes): the data-path
+round found nothing to swap; three clock changes were kept::
+
+    g_tuple[0].u_bank.hit       SDFHx1 L -> SL       setup -10.0 -> -7.0 ps
+    clock_split_10              BUFx12f L -> R       setup  -7.0 -> -3.0 ps
+    clock_balance_2_196         BUFx2 L -> R         setup  -3.0 -> +3.6 ps
+
+The third buffer of that clock path was refused (the register's clock would have come after the
+latest register clock, 289.3 ps). Final slice, flow's extraction (``build/pcl_slice/flavour_final.log``):
+setup +3.6 ps at SS, hold +34.1 ps at SS and +11.4 ps at FF, setup +180.7 ps at FF. The sign-off
+(run 6 of ``runs/pcl_slice_signoff.rst``) read +5.4 ps and +11.4 ps, and passes.
+
+Project checks on this slice:
+
+- ``make manufacturability``: 107 clock wire shapes (62.7 um) off M4 and M5, all near pins; padding
+  clean. FAIL (fourth pass: 123).
+- ``make cell-mix``: 499 of 15,165 cells SLVT (3.3%), utilization 53.6%. PASS.
+- ``make clock-tree DB=build/pcl_slice/final.odb SPEF=<run 6's parasitics>``: insertion 289.3 ps at
+  SS and 201.0 ps at FF; skew 81.4 ps at SS (limit 80, FAIL; between
+  ``u_select.s4_tuple_rule[21]`` early and ``u_select.rsp_rule_id[9]`` late, neither touched by the
+  swaps) and 76.0 ps at FF. The fourth pass's run 3 had read 78.7 ps; the routed-database stage's
+  whole reroute of run 4 moved the tree's wires. Some forty registers arrive within 1 ps of the
+  earliest, so one flavour change does not mend it.
+
 Fourth pass
 -----------
 

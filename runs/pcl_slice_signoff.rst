@@ -6,6 +6,21 @@ Whole runs of ``signoff run signoff/pcl_slice.toml -j 6 --record`` on the routed
 corners, each on a database that ``make slice-route slice-gds`` had just written. The first pass's
 run (SIGNOFF FAIL, 22 checks passed) is kept in the git history of this file.
 
+Runs 5 and 6 (fifth pass)
+-------------------------
+
+``signoff run signoff/pcl_slice.toml -j 3 --record`` on the fifth pass's slice
+(``runs/pcl_slice_route.rst``), beside the top's routing. Run 5: SIGNOFF FAIL, 26 checks pass;
+``slack`` failed only because its pending row had nothing left to hold (setup +5.4 ps at SS, hold
++11.4 ps at FF). With the row removed, run 6 on the same files: **SIGNOFF PASS pcl_slice, 27 checks
+passed**; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record.
+
+Figures of run 6: setup +5.4 ps at SS, hold +11.4 ps at FF (6,662 timed endpoints); slew 236.5 ps at
+most at SS (limit 320); clock pin slew 28.5 ps; drop 0.661% on VDD and 0.517% on VSS; 51.3 mW;
+wire 240,250 um; drc passes (deck on 52 of 256 windows; 15,012 markers in 12 rules that stock
+blocks break too, not judged); mutants: survivors as before (``u_ctrl.s0_valid`` stuck at 1 among
+the general ones, ``~scan_mode`` in an SRAM enable among the control ones).
+
 Run 4 (fourth pass)
 -------------------
 

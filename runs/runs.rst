@@ -408,3 +408,21 @@ record; the slice's floorplan runs share ``slice-floorplan``.
      - 0
      - 0
      - 112,267 (cells, taps, slices and macros; 71.4% of the core)
+   * - ``pcl_slice_route`` (fifth pass), flavour stages
+     - slice
+     - three clock flavour swaps on routed-database run 4, no wire changed, extracted by the flow
+     - +3.6
+     - 0
+     - 11.4
+     - 0
+     - 0
+     - 12,322 (cells, taps and macros; 53.6%)
+   * - ``pcl_slice_signoff``, run 6
+     - slice
+     - sign-off, whole run: SIGNOFF PASS, 27 checks
+     - +5.4
+     - 0
+     - 11.4
+     - 0
+     - 0 (routing)
+     - 12,322
