@@ -63,6 +63,9 @@ report_check_types -max_slew -max_capacitance -violators
 set setup_target 5.0
 # The hold slack, in ps, below which no swap may take the worst hold at either corner.
 set hold_floor 10.0
+# The most registers and macros that one clock cell's change may move. In the slice, whose tree is at
+# its skew limit, only cells that clock one register change; at the top, a leaf's cells too.
+set max_cone [dict get {pcl_slice 1 sortie_pcl 64} $level]
 
 # Whether a change of master keeps the cell's layout: the kit's threshold flavours of a cell share
 # their size and pins, and differ in the implant only.
@@ -126,15 +129,16 @@ for {set round 1} {$round <= 3} {incr round} {
 report_corner_slack
 
 # 2. Clocks. Where a path still misses the target, the clock of its capture register may come
-# later, and the clock of its launch register earlier, through the buffers that drive that clock
-# pin alone (the tree builder's clock_split and clock_balance buffers): each is made one flavour
-# slower (SL to L to R) on the capture side or faster (R to L to SL) on the launch side, and a
-# launching or capturing flop is made SL, one change at a time. A change stays only if the path's
-# endpoint gains, the worst hold at either corner stays above the floor (or where it was), the
-# register's paths on its other side (those it launches, for a capture register; those it
-# captures, for a launch register) do not fall below the target or the endpoint's new slack, and
-# the register's clock stays within the latest and earliest register clock arrivals at the start of
-# this step, so that the tree's skew does not grow. Every change keeps the cell's layout, as above.
+# later, and the clock of its launch register earlier, through the clock buffers and clock gates on
+# its clock path that drive at most max_cone registers and macros (in the slice, the tree builder's
+# clock_split and clock_balance buffers in front of one register): each is made one flavour slower
+# (SL to L to R) on the capture side or faster (R to L to SL) on the launch side, and a launching or
+# capturing flop is made SL, one change at a time. A change stays only if the path's endpoint
+# gains, the worst hold at either corner stays above the floor (or where it was), the paths on the
+# other side of the registers whose clock moved (those they launch, on the capture side; those they
+# capture, on the launch side) do not fall below the target or the endpoint's new slack, and those
+# registers' clocks stay within the latest and earliest register clock arrivals at the start of this
+# step, so that the tree's skew does not grow. Every change keeps the cell's layout, as above.
 proc worst_path_slack {args} {
   set ends [find_timing_paths -path_delay max -scenes ss {*}$args -group_path_count 1 -endpoint_path_count 1]
   if {[llength $ends] == 0} {
@@ -156,31 +160,61 @@ proc next_flavour {master_name direction} {
 proc is_flop {cell} {
   return [regexp {^(SDF|DFF)} [get_property $cell ref_name]]
 }
-# The buffers that drive only this clock path's register, nearest first. clock_pins runs from the
-# register's clock pin back to the clock's source.
-proc dedicated_clock_buffers {clock_pins} {
-  set buffers {}
-  for {set i 1} {$i + 1 < [llength $clock_pins]} {incr i 2} {
-    set driver [lindex $clock_pins $i]
-    set cell [get_cells -of_objects $driver]
-    if {![string match "BUF*" [get_property $cell ref_name]]} break
-    set net [get_nets -of_objects $driver]
-    if {[llength [get_pins -of_objects $net -filter "direction == input"]] != 1} break
-    lappend buffers $cell
+# The registers and macros that a clock cell drives, through clock buffers and clock gates.
+proc clock_cone {cell} {
+  set cone {}
+  set queue [list [sta::sta_to_db_inst $cell]]
+  while {[llength $queue]} {
+    set queue [lassign $queue inst]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        set load_inst [$load getInst]
+        if {[regexp {^(BUF|ICG|HB)} [[$load_inst getMaster] getName]]} {
+          lappend queue $load_inst
+        } else {
+          lappend cone [get_cells [$load_inst getName]]
+        }
+      }
+    }
   }
-  return $buffers
+  return $cone
 }
-proc register_clock_bounds {} {
+# The clock buffers and clock gates on this clock path, nearest first, with the registers and
+# macros that each drives, up to max_cone of them. clock_pins runs from the register's clock pin
+# back to the clock's source.
+proc clock_cells {clock_pins} {
+  global max_cone
+  set cells {}
+  for {set i 1} {$i + 1 < [llength $clock_pins]} {incr i 2} {
+    set cell [get_cells -of_objects [lindex $clock_pins $i]]
+    if {![regexp {^(BUF|ICG)} [get_property $cell ref_name]]} break
+    set cone [clock_cone $cell]
+    if {[llength $cone] > $max_cone} break
+    lappend cells [list $cell $cone]
+  }
+  return $cells
+}
+set clock_pin_of [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set clock_pin_of [get_full_name [get_cells -of_objects $pin]] $pin
+}
+proc register_clock_bounds {registers} {
+  global clock_pin_of
   set latest -1e9
   set earliest 1e9
-  foreach pin [all_registers -clock_pins] {
+  foreach register $registers {
+    set name [get_full_name $register]
+    if {![dict exists $clock_pin_of $name]} continue
+    set pin [dict get $clock_pin_of $name]
     set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
     set earliest [expr {min($earliest, [get_property $pin arrival_min_rise])}]
   }
   return [list $earliest $latest]
 }
-# side: capture or launch
-proc try_swap {cell master_name end_pin register clock_pin side} {
+# side: capture or launch; cone: the registers whose clock the change moves
+proc try_swap {cell master_name end_pin cone side} {
   global setup_target hold_floor earliest_clock latest_clock
   set inst [sta::sta_to_db_inst $cell]
   set old [[$inst getMaster] getName]
@@ -191,24 +225,23 @@ proc try_swap {cell master_name end_pin register clock_pin side} {
   set other_side [dict get {capture -from launch -to} $side]
   set setup_before [worst_path_slack -to $end_pin]
   set hold_before [worst_hold]
-  set other_before [worst_path_slack $other_side $register]
+  set other_before [worst_path_slack $other_side $cone]
   $inst swapMaster $master
   set setup_after [worst_path_slack -to $end_pin]
   set hold_after [worst_hold]
-  set other_after [worst_path_slack $other_side $register]
-  set late [get_property $clock_pin arrival_max_rise]
-  set early [get_property $clock_pin arrival_min_rise]
+  set other_after [worst_path_slack $other_side $cone]
+  lassign [register_clock_bounds $cone] early late
   if {$setup_after > $setup_before + 0.1 && $hold_after >= min($hold_before, $hold_floor)
       && $other_after >= min($other_before, $setup_target, $setup_after)
       && $late <= $latest_clock && $early >= $earliest_clock} {
-    puts [format "  %s side %s %s -> %s: setup %.1f to %.1f ps, worst hold %.1f ps, other side %.1f ps" \
-      $side [get_full_name $cell] $old $master_name $setup_before $setup_after $hold_after $other_after]
+    puts [format "  %s side %s %s -> %s (%d registers): setup %.1f to %.1f ps, worst hold %.1f ps, other side %.1f ps" \
+      $side [get_full_name $cell] $old $master_name [llength $cone] $setup_before $setup_after $hold_after $other_after]
     return 1
   }
   $inst swapMaster [[ord::get_db] findMaster $old]
   return 0
 }
-lassign [register_clock_bounds] earliest_clock latest_clock
+lassign [register_clock_bounds [all_registers -cells]] earliest_clock latest_clock
 puts [format "register clock arrivals from %.1f to %.1f ps" $earliest_clock $latest_clock]
 set clock_swaps 0
 for {set round 1} {$round <= 4} {incr round} {
@@ -216,7 +249,7 @@ for {set round 1} {$round <= 4} {incr round} {
     -slack_max $setup_target -sort_by_slack]
   if {[llength $ends] == 0} break
   # The search's path objects go stale once a cell changes, so each path's registers and buffers
-  # are taken first: {side end_pin register clock_pin buffers}.
+  # are taken first: {side end_pin register {{clock_cell cone} ...}}.
   set candidates {}
   foreach path_end $ends {
     set end_pin [$path_end pin]
@@ -225,7 +258,7 @@ for {set round 1} {$round <= 4} {incr round} {
       set clock_pins [$capture_path pins]
       set register [get_cells -of_objects $end_pin]
       if {[is_flop $register]} {
-        lappend candidates [list capture $end_pin $register [lindex $clock_pins 0] [dedicated_clock_buffers $clock_pins]]
+        lappend candidates [list capture $end_pin $register [clock_cells $clock_pins]]
       }
     }
     # The path at the startpoint runs from the launch register's output back through its clock pin
@@ -234,27 +267,27 @@ for {set round 1} {$round <= 4} {incr round} {
     if {[llength $start_pins] >= 2} {
       set register [get_cells -of_objects [lindex $start_pins 0]]
       if {$register ne "" && [get_full_name $register] eq [get_full_name [get_cells -of_objects [lindex $start_pins 1]]]} {
-        set clock_pins [lrange $start_pins 1 end]
-        lappend candidates [list launch $end_pin $register [lindex $clock_pins 0] [dedicated_clock_buffers $clock_pins]]
+        lappend candidates [list launch $end_pin $register [clock_cells [lrange $start_pins 1 end]]]
       }
     }
   }
   set kept 0
   foreach candidate $candidates {
-    lassign $candidate side end_pin register clock_pin buffers
+    lassign $candidate side end_pin register clock_cells
     if {[worst_path_slack -to $end_pin] >= $setup_target} continue
     if {[is_flop $register]} {
       set fast ""
       regsub {_ASAP7_75t_(L|R)$} [get_property $register ref_name] {_ASAP7_75t_SL} fast
       if {$fast ne "" && $fast ne [get_property $register ref_name]} {
-        incr kept [try_swap $register $fast $end_pin $register $clock_pin $side]
+        incr kept [try_swap $register $fast $end_pin [list $register] $side]
       }
     }
-    foreach buffer $buffers {
+    foreach item $clock_cells {
+      lassign $item clock_cell cone
       if {[worst_path_slack -to $end_pin] >= $setup_target} break
-      set next [next_flavour [get_property $buffer ref_name] [dict get {capture slower launch faster} $side]]
+      set next [next_flavour [get_property $clock_cell ref_name] [dict get {capture slower launch faster} $side]]
       if {$next ne ""} {
-        incr kept [try_swap $buffer $next $end_pin $register $clock_pin $side]
+        incr kept [try_swap $clock_cell $next $end_pin $cone $side]
       }
     }
   }
