@@ -128,6 +128,72 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 report_corner_slack
 
+# 1b. Data paths, cell by cell. The repair above chooses among sizes and flavours together, and a
+# size that it chose was taken back, so cells on a missing path can be left in L or R. Each cell on
+# the data path of a path under the target (the launch register aside) is made SL, one at a time; a
+# change stays only if the path's endpoint gains, the worst hold at either corner stays above the
+# floor (or where it was), and the worst setup over the level does not fall below where it was or
+# the endpoint's new slack (an SL cell's larger input load slows its driver a little).
+proc endpoint_setup {pin} {
+  set ends [find_timing_paths -path_delay max -scenes ss -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    return 1e9
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+proc data_path_cells {path_end} {
+  set start_pin [get_full_name [lindex [[[$path_end path] start_path] pins] 0]]
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    if {[get_full_name $pin] eq $start_pin} break
+    if {[get_property $pin direction] ne "output"} continue
+    set cell [get_cells -of_objects $pin]
+    if {$cell ne ""} {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+set data_swaps 0
+for {set round 1} {$round <= 4} {incr round} {
+  set ends [find_timing_paths -path_delay max -scenes ss -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $setup_target -sort_by_slack]
+  if {[llength $ends] == 0} break
+  # The search's path objects go stale once a cell changes, so each path's cells are taken first.
+  set candidates {}
+  foreach path_end $ends {
+    lappend candidates [list [$path_end pin] [data_path_cells $path_end]]
+  }
+  set kept 0
+  foreach candidate $candidates {
+    lassign $candidate end_pin cells
+    foreach cell $cells {
+      set before [endpoint_setup $end_pin]
+      if {$before >= $setup_target} break
+      set old [get_property $cell ref_name]
+      if {![regsub {_ASAP7_75t_(L|R)$} $old {_ASAP7_75t_SL} fast]} continue
+      set master [$db findMaster $fast]
+      if {$master eq "NULL"} continue
+      set inst [sta::sta_to_db_inst $cell]
+      set hold_before [worst_hold]
+      set worst_before [worst_slack ss max]
+      $inst swapMaster $master
+      set after [endpoint_setup $end_pin]
+      if {$after > $before + 0.1 && [worst_hold] >= min($hold_before, $hold_floor)
+          && [worst_slack ss max] >= min($worst_before, $after)} {
+        incr kept
+      } else {
+        $inst swapMaster [$db findMaster $old]
+      }
+    }
+  }
+  incr data_swaps $kept
+  puts [format "data path round %d: %d endpoints under %.1f ps, %d cells made SL, worst setup %.1f ps" \
+    $round [llength $ends] $setup_target $kept [worst_slack ss max]]
+  if {$kept == 0} break
+}
+report_corner_slack
+
 # 2. Clocks. Where a path still misses the target, the clock of its capture register may come
 # later, and the clock of its launch register earlier, through the clock buffers and clock gates on
 # its clock path that drive at most max_cone registers and macros (in the slice, the tree builder's
@@ -323,4 +389,4 @@ foreach inst [$block getInsts] {
   }
 }
 close $channel
-puts "$count flavour swaps written to $build_dir/eco_swaps.txt ($clock_swaps in step 2)"
+puts "$count flavour swaps written to $build_dir/eco_swaps.txt ($data_swaps in step 1b, $clock_swaps in step 2)"
