@@ -426,3 +426,21 @@ record; the slice's floorplan runs share ``slice-floorplan``.
      - 0
      - 0 (routing)
      - 12,322
+   * - ``sortie_pcl_route`` (fifth pass), global route
+     - top
+     - global route, second round's hold margin 10 ps
+     - -13.6
+     - -37.3
+     - 9.7
+     - 0
+     -
+     - 112,249 (design area with slices and macros)
+   * - ``sortie_pcl_route`` (fifth pass), flavour stages
+     - top
+     - 67 flavour swaps (16 data-path cells to SLVT), fill, extracted by the flow (extracted before: -59.2)
+     - +5.2
+     - 0
+     - 7.0
+     - 0
+     - 0
+     - 112,249 (cells, taps, slices and macros; 71.4% of the core)

@@ -1,6 +1,62 @@
 Top routing
 ===========
 
+Fifth pass
+----------
+
+The top was built again from its clock tree on the fifth pass's slice views (the slice signed off,
+run 6 of ``runs/pcl_slice_signoff.rst``), with ``make top-route THREADS=12``, then
+``make top-route top-gds THREADS=12`` once the flavour stage had grown. Two changes: the second
+global-route round repairs hold with a 10 ps margin (it was 5), and the routed database is repaired
+by ``flow/flavour.tcl`` and ``flow/flavour_final.tcl``, now shared with the slice
+(``runs/pcl_slice_route.rst``), which read the constraints again after the extraction.
+
+Clock tree: spine registers 469.3 ps and slice registers 463.2 ps at SS (305.3 and 316.6 ps at FF),
+slice pins 264.7 to 265.7 ps at SS; +3.9 ps of setup at SS and +8.9 ps of hold at FF on placement
+estimates; 111,847 um2. Global route, worst slack on its estimates::
+
+    first route, before repair     ss setup  -58.7 ps   ff hold -16.6 ps
+    second route, after repair     ss setup  -14.1 ps   ff hold  -7.4 ps
+    after the second round         ss setup  -13.6 ps   ff hold  +9.7 ps   (ss hold +23.4, ff setup +252.5)
+
+The design rule repairs took 1,841 repeaters in 1,512 nets and 723 in 701; hold took 112 buffers.
+No overflow. Detailed route: no marker in eight passes (16391, 3953, 3596, 160, 3, 2, 2, 0),
+1 h 22 min at twelve threads (14.2 cpu-hours, 23.6 GB at its peak); 754,633 um of wire (M6
+93,743 um, M7 21,129 um) and 518,334 vias.
+
+Routed database, extracted, with the constraints read again: -59.2 ps of setup at SS (TNS
+-478.0 ps), +7.0 ps of hold at FF. ``flow/flavour.tcl`` (``build/sortie_pcl/flavour.log``):
+
+- the resizer's flavour rounds: 45 swaps, -59.2 to -31.0 ps; a second round found none, and its
+  size changes were taken back;
+- the data-path cells of the 13 paths still under 5 ps, one at a time to SLVT: 16 kept, +5.2 ps;
+- no clock change was needed.
+
+A first run of the stage without the data-path step had reached -0.1 ps on
+``u_slice3/upd_data[149]`` with 13 clock-side changes (SLVT launch registers, clock gates and
+buffers in front of the update engine's ``data_lower`` registers); the path still held an R
+inverter and four L buffers, which the resizer had not swapped because it preferred another size.
+That run's swaps were not kept. ``flow/flavour_final.tcl`` applied the 67 swaps (every net kept
+its wire). Final, on the flow's extraction::
+
+    ss setup worst slack      5.2 ps, total negative slack        0.0 ps
+    ss hold  worst slack     19.7 ps
+    ff setup worst slack    261.3 ps
+    ff hold  worst slack      7.0 ps
+
+Project checks on this top:
+
+- ``make clock-tree LEVEL=sortie_pcl DB=build/sortie_pcl/final.odb`` (flow's extraction): slice
+  pins within 2.1 ps at SS; insertion 557.1 ps at SS (pass; fourth pass 601.8) and 393.1 ps at FF;
+  skew across the block 125.5 ps at SS and 110.8 ps at FF, FAIL (limit 100): the spine's own
+  sinks span 75.3 ps, and the slice's tree adds 197.7 to 289.3 ps behind its pin.
+- ``make manufacturability LEVEL=sortie_pcl``: 1,262 clock wire shapes (1,035.6 um) off M6 and M7,
+  FAIL (fourth pass 1,403); no shape on a reserved M7 track; padding clean (11,197 cells).
+- ``make cell-mix LEVEL=sortie_pcl``: 1,184 of 37,814 top cells SLVT; block 3,180 of 98,474
+  (3.2%); utilization 71.4%. PASS.
+- ``STAGE=final scripts/scan_shift.sh`` on both final netlists: 8 of 8 slice chains and 36 of 36
+  top chains shift 200 bits or more through unchanged (44 passed).
+
 Fourth pass
 -----------
 
