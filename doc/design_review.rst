@@ -134,7 +134,12 @@ and each flow run's outcome is given in its record in ``runs/``.
        5.9 ps at SS and 7.6 ps at FF, skew across the block 128.0 ps at SS and 96.7 ps at FF,
        insertion 601.8 ps at SS (listed), on the third pass's slice. The fourth pass's slice, routed
        without the routed balance, with its sign-off's parasitics: 287.1 ps of insertion and 78.7 ps
-       of skew at SS (74.3 ps at FF), within 80 but above 60 (listed).
+       of skew at SS (74.3 ps at FF), within 80 but above 60 (listed). Fifth pass
+       (``runs/pcl_slice_route.rst``, ``runs/sortie_pcl_route.rst``): the slice, with its sign-off's
+       parasitics, 289.3 ps of insertion and 81.4 ps of skew at SS (76.0 at FF), over 80 (listed);
+       the routed top on the flow's extraction, slice pins within 2.1 ps, insertion 557.1 ps (pass),
+       skew across the block 125.5 ps at SS and 110.8 ps at FF (listed): the case this row
+       describes, with the slice's own tree spanning 197.7 to 289.3 ps behind its pin.
    * - B5
      - low
      - Fed over its whole M5 straps, the slice's drop analysis leaves out the drop along a strap
@@ -142,7 +147,9 @@ and each flow run's outcome is given in its record in ``runs/``.
      - The slice's drop analysis is fed where the top's via stacks land, and M8 has a pitch of 20 um
        or less over the slices.
      - The slice's ``ir`` check with the feed points of ``signoff/pcl_slice.feeds.toml``
-       (``runs/pcl_slice_signoff.rst``); the top's waits for the routed top.
+       (``runs/pcl_slice_signoff.rst``): 0.661% on VDD and 0.517% on VSS in run 6 of the fifth
+       pass (limit 1%), which signs off; the top's own ``ir`` check on the routed top
+       (``runs/sortie_pcl_signoff.rst``).
 
 Second review
 -------------
