@@ -444,3 +444,12 @@ record; the slice's floorplan runs share ``slice-floorplan``.
      - 0
      - 0
      - 112,249 (cells, taps, slices and macros; 71.4% of the core)
+   * - ``sortie_pcl_signoff``, fifth pass
+     - top
+     - sign-off, whole run: SIGNOFF PASS, 29 checks (flat timing, a project check, fails: -35.2 ps)
+     - +5.2
+     - 0
+     - 6.8
+     - 0
+     - 0 (routing)
+     - 112,249

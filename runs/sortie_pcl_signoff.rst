@@ -1,6 +1,54 @@
 Top sign-off
 ============
 
+Fifth pass: whole run
+---------------------
+
+``signoff run signoff/sortie_pcl.toml -j 15 --record`` on the top of the fifth pass
+(``runs/sortie_pcl_route.rst``), built on the fifth pass's slice views and GDS, whose own whole run
+(run 6 of ``runs/pcl_slice_signoff.rst``) is SIGNOFF PASS. A first run (``-j 14``) was stopped
+after 54 minutes, once ``slack`` had failed only because its pending row had nothing left to hold
+(every other check so far passed); the rows of the top's slack and levels were removed and the run
+started again (88 minutes).
+
+**SIGNOFF PASS sortie_pcl: 29 passed**; not applicable: frozen, antenna, rebuilt, faults, record.
+Figures from ``build/signoff_sortie_pcl.log`` and the run's report:
+
+- slack: 36 of 36 items; setup +5.2 ps at SS and hold +6.8 ps at FF (32,652 timed endpoints), on
+  the slice's views, the flow's own figures within 0.2 ps;
+- electrical: no pin over a limit at any corner or mode; slew 292.4 ps at most at SS (limit 320);
+- drc: no marker in a judged rule on the 324 windows that the deck ran on (162,302 markers lie in
+  16 rules that stock blocks break too, not judged); the GDS holds every wire, via and cell of the
+  database;
+- ir: 1.472% on VDD and 1.456% on VSS with each slice's 51.3 mW (249.2 mW in all);
+  ``make ir-share`` with the slice's run 6: 2.133% on VDD and 1.973% on VSS in all, pass;
+- routing: no open, short or rule violation in 39,293 signal nets, nothing above M7;
+- clocks: clock pin slew 29.9 ps at TT (limit 60), port registers within 21.5 ps of the mean at SS
+  (limit 47.2);
+- levels: the slice's run says PASS on the same GDS and RTL;
+- mutants: 29 of 30 general (96.7%) and 15 of 20 control (75%) caught; goals: 1,060.4 M lookups/s,
+  11 cycles.
+
+The sign-off times the top on the slice's Liberty views, as 'signoff help levels' says, and does not
+judge flat timing. The project's flat run (``make flat-timing``, this run's and the slice's run 6
+netlists and parasitics) fails setup in ``func`` at SS:
+
+- ``func`` SS: setup -35.2 ps (TNS -2,829.1 ps) on the update engine's write data into slice SRAMs:
+  ``u_update_engine.data_lower[156]`` (clock 503.4 ps) through ``u_slice1/upd_data[156]`` and
+  about 400 ps of buffers inside the slice to ``u_slice1/g_tuple[0].u_bank.u_word.u_macro``
+  ``wd_in[28]`` (clock 422.6 ps); hold +19.7 ps; core clock insertion 528.5 ps, skew 111.1 ps (FAIL,
+  limit 100);
+- ``func`` FF: setup +248.9 ps, hold +7.0 ps, skew 98.2 ps, pass;
+- ``shift`` SS and FF: setup +694.4 / +814.5 ps, hold +31.1 / +10.6 ps, skew 91.1 / 83.7 ps, pass.
+
+Reading of the gap, done in part: the slice's slow view gives ``upd_data[156]`` a setup of 216.6 ps.
+Timed in a session like the view's, the same path takes 381.7 ps of data from the pin, 50 ps of SRAM
+setup and arrives at an SRAM clock of 187.0 ps: 244.7 ps before the 28 ps of clock uncertainty,
+about 28 ps more than the view. In the flat run the first buffer inside the slice also takes 61.6 ps
+where the view's session, with an ideal input, gives 35.0 ps: the view's setup is a scalar, with no
+dependence on the input's slew or the top's wire. Neither cause is confirmed, and nothing was
+changed for it.
+
 Fourth pass: whole run
 ----------------------
 

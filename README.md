@@ -9,18 +9,18 @@ at the SS corner (0.63 V, 100 C) with 45 SRAM macros.
 
 ![Routed top level, M6 and M7: four slices in the quadrants, the spine between them](runs/sortie_pcl_routed.png)
 
-The design is not signed off. Both levels are routed to GDS with no router marker, and each has a
-whole sign-off run on record. The slice, routed again with margins, fails one item: setup at SS,
--13.8 ps on 8 endpoints from `core_rst_n`; slew, capacitance and hold now pass at every corner
-(run 4, `runs/pcl_slice_signoff.rst`). Its last routed-database run, which reads the constraints again
-after extraction as the sign-off does, stands at -10.0 ps on one endpoint in the flow and has no
-sign-off run yet. The top, built again from its power grid on the third pass's slice, now passes the
-layout rules and data slew; it misses setup by 9.1 ps at SS on three write-data pins of one slice and
-hold by 1.2 ps at FF on four scan inputs, on the slice's views, and its flat timing across both
-levels misses setup by 44.3 ps at SS (`runs/sortie_pcl_signoff.rst`). Its whole run gives SIGNOFF
-FAIL with 25 checks passed: slack fails, and drc and electrical fail only on pending rows that had
-nothing left to hold, now removed. What is open stands in
-`signoff/pending`.
+Both levels sign off: `signoff run` gives SIGNOFF PASS at the slice (27 checks, run 6,
+`runs/pcl_slice_signoff.rst`) and at the top with its four slice copies (29 checks, fifth pass,
+`runs/sortie_pcl_signoff.rst`), each on its routed GDS with no router marker. Setup at SS is +5.4 ps
+in the slice and +5.2 ps at the top, hold at FF +11.4 ps and +6.8 ps; the last picoseconds came from
+changes of threshold flavour on the routed databases, which move no wire (`flow/flavour.tcl`).
+
+The sign-off times the top on the slice's timing views. The project's own checks still miss in
+four places, listed in `signoff/pending`: flat timing across both levels misses setup by 35.2 ps at
+SS on the update engine's write data into slice SRAMs, where the slice's views are optimistic by
+about that much (cause not confirmed); clock skew is 81.4 ps in the slice (limit 80) and 125.5 ps
+across the block (limit 100); clock wire leaves its layers near pins at both levels. `make signoff`
+has not been run from a clean checkout.
 
 RTL freeze: the RTL is frozen at commit 11bd9a1. A later RTL change needs a reason from a report, a
 review or a failing test, and is recorded in `runs/rtl-freeze.rst`; two such changes, to simulation-only
@@ -34,19 +34,19 @@ SRAM is an estimate.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C | 943 ps | slice, sign-off: setup -13.8 ps (SS), hold +11.5 ps (FF), miss; top, sign-off on the slice's views: setup -9.1 ps (SS), hold -1.2 ps (FF), miss; flat across both levels: setup -44.3 ps (SS), hold -3.7 ps (FF), miss | `runs/pcl_slice_signoff.rst` (run 4), `runs/sortie_pcl_signoff.rst` (fourth pass) |
+| Core clock at SS, 0.63 V, 100 C | 943 ps | slice, sign-off: setup +5.4 ps (SS), hold +11.4 ps (FF), pass; top, sign-off on the slice's views: setup +5.2 ps (SS), hold +6.8 ps (FF), pass; flat across both levels: setup -35.2 ps (SS), hold +7.0 ps (FF), miss | `runs/pcl_slice_signoff.rst` (run 6), `runs/sortie_pcl_signoff.rst` (fifth pass) |
 | Lookup rate | at least 1,060 M/s | 1,060.4 M/s | `signoff --only bench`, `+test=workload` |
 | Key to result | at most 14 cycles | 11 cycles | same |
-| Cells as placed | about 94,000 | 89,934 standard cells in the routed block of the fourth pass (37,906 at the top, 13,007 in each third-pass slice), fillers and taps aside; the fourth pass's slice has 15,167; 58,135 at synthesis | `make cell-mix`, `runs/cell_count.rst` |
+| Cells as placed | about 94,000 | 98,474 standard cells in the routed block of the fifth pass (37,814 at the top, 15,165 in each slice), fillers and taps aside; 58,135 at synthesis | `make cell-mix`, `runs/cell_count.rst` |
 | SRAM macros | 45 | 45 | `runs/cell_count.rst` |
-| Slice starting utilization | 50% | 49.9% at the start, 53.6% routed (fourth pass); top 71.4% routed | `make cell-mix` |
-| SLVT share | at most 25% of cells | slice 3.4% routed (520 of 15,167, fourth pass); block 1.8% (1,649 of 89,934) | `make cell-mix` |
-| Clock insertion | 350 ps slice, 595 ps block | slice 287.1 ps (SS, fourth pass, clock-tree check with the sign-off's parasitics); block 601.8 ps at SS on the flow's extraction (miss), 581.1 ps in flat timing | `make clock-tree`, `make flat-timing`, `runs/sortie_pcl_signoff.rst` |
-| Clock skew | 80 ps slice, 100 ps block | slice 78.7 ps (SS) and 74.3 ps (FF), above the 60 it is built to; block 128.0 ps at SS (96.7 at FF) on the flow's extraction, 116.5 ps in flat timing, miss; slice pins within 5.9 ps (limit 10) | `make clock-tree`, `make flat-timing` |
-| Static IR drop | 1% slice, 2% top | slice 0.666% (run 4), fed at the top's via stacks; top 1.472% on VDD with the slices' power (fourth pass's whole run, 249.2 mW, eight cuts a stack level), 2.165% in all with the third pass's slice (`make ir-share`) | `runs/pcl_slice_signoff.rst`, `runs/sortie_pcl_signoff.rst` |
-| Manufacturability counts | all zero | slice: 123 clock shapes off M4 and M5 (100.1 um); top: 1,403 clock shapes off M6 and M7 (1,227.3 um); reserved M7 tracks and padding clean at both | `make manufacturability` |
+| Slice starting utilization | 50% | 49.9% at the start, 53.6% routed (fifth pass); top 71.4% routed | `make cell-mix` |
+| SLVT share | at most 25% of cells | slice 3.3% routed (499 of 15,165, fifth pass); block 3.2% (3,180 of 98,474) | `make cell-mix` |
+| Clock insertion | 350 ps slice, 595 ps block | slice 289.3 ps (SS, fifth pass, clock-tree check with the sign-off's parasitics); block 557.1 ps at SS on the flow's extraction (pass), 528.5 ps in flat timing | `make clock-tree`, `make flat-timing`, `runs/sortie_pcl_route.rst` |
+| Clock skew | 80 ps slice, 100 ps block | slice 81.4 ps (SS) and 76.0 ps (FF), miss; block 125.5 ps at SS (110.8 at FF) on the flow's extraction , 111.1 ps in flat timing (98.2 at FF), miss; slice pins within 2.1 ps (limit 10) | `make clock-tree`, `make flat-timing` |
+| Static IR drop | 1% slice, 2% top | slice 0.661% (run 6), fed at the top's via stacks; top 1.472% on VDD with the slices' power (fifth pass's whole run, 249.2 mW), 2.133% in all (`make ir-share`) | `runs/pcl_slice_signoff.rst`, `runs/sortie_pcl_signoff.rst` |
+| Manufacturability counts | all zero | slice: 107 clock shapes off M4 and M5 (62.7 um); top: 1,262 clock shapes off M6 and M7 (1,035.6 um); reserved M7 tracks and padding clean at both | `make manufacturability` |
 | Line and branch coverage | at least 90% | 100% and 100% | `signoff --only coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 96.7% and 90%; top 90% and 75% | `signoff` (mutants) |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 96.7% and 90%; top 96.7% and 75% (fifth pass) | `signoff` (mutants) |
 
 Open items, with their figures, are listed in `signoff/pending`.
 
@@ -59,7 +59,7 @@ Open items, with their figures, are listed in `signoff/pending`.
 | `make four-state` | the four-state simulation in Icarus after reset |
 | `make cases` | checks the reference model and regenerates `tests/cases/` |
 | `make synth` | synthesis of both levels |
-| `make slice-route` | the slice through clock tree, routing and the hold ECO |
+| `make slice-route` | the slice through clock tree, routing, the hold ECO and the flavour-only setup repair |
 | `make top-route` | slice views, then the top from floorplan to the routed database |
 | `make slice-gds top-gds` | stream both levels |
 | `make signoff` | the sign-off command at both levels, the hand-off views and the project's own checks |
