@@ -161,6 +161,68 @@ proc spatial_groups {sinks max_count max_span} {
   return $done
 }
 
+# The logic cell that drives a clock gate's enable, through any buffers that repair put on the net,
+# or "" where a port, a register or a cell with more than one output drives it.
+proc enable_driver {gate} {
+  set net [[$gate findITerm ENA] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [$driver getMaster]
+    if {[$master isSequential] || [regexp {^(ICG|SDF|DFF|DHL|DLL)} [$master getName]]} {
+      return ""
+    }
+    set outputs 0
+    set input_net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal]} {
+        incr outputs
+      } elseif {[$iterm isInputSignal]} {
+        set input_net [$iterm getNet]
+      }
+    }
+    if {$outputs != 1} {
+      return ""
+    }
+    if {![string match BUF* [$master getName]]} {
+      return $driver
+    }
+    set net $input_net
+  }
+  return ""
+}
+
+# Give a clock gate's copy its own copy of the enable's logic cell, beside it, so that the enable
+# net does not run from one cell to every copy across the slice. With one shared cell, the enable of
+# each copy was that cell's output buffered out to up to twenty copies: on the slice of experiment E2
+# core_rst_n reached two copies 145 ps after the cell (six buffers), 17.1 ps late at SS. The cell's
+# inputs, the reset's and the enable's trees, reach the copies instead, and the enable has the
+# whole cycle from its register.
+proc copy_enable_driver {driver copy name x y} {
+  set block [ord::get_db_block]
+  set clone [odb::dbInst_create $block [$driver getMaster] $name]
+  set net [odb::dbNet_create $block $name]
+  foreach iterm [$driver getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      [$clone findITerm $pin] connect $net
+    } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$clone findITerm $pin] connect [$iterm getNet]
+    }
+  }
+  [$copy findITerm ENA] disconnect
+  [$copy findITerm ENA] connect $net
+  $clone setLocation $x $y
+  $clone setPlacementStatus PLACED
+}
+
 # Split every clock gate that drives more than max_sinks registers, or registers spread over more
 # than max_span um of half perimeter, into copies, one for each group of nearby registers, so that
 # the gated nets stay short. Without it a gate's registers sit at the end of a second tree as deep as
@@ -169,6 +231,7 @@ proc spatial_groups {sinks max_count max_span} {
 proc clone_clock_gates {max_sinks {max_span 0}} {
   set block [ord::get_db_block]
   set added 0
+  set enables 0
   foreach gate [$block getInsts] {
     set master [$gate getMaster]
     if {![string match ICG* [$master getName]]} continue
@@ -184,6 +247,7 @@ proc clone_clock_gates {max_sinks {max_span 0}} {
     if {![llength $sinks]} continue
 
     set done [spatial_groups $sinks $max_sinks $max_span]
+    set driver [enable_driver $gate]
 
     # Keep the first group on the gate, and give each other group a copy.
     set index 0
@@ -208,12 +272,16 @@ proc clone_clock_gates {max_sinks {max_span 0}} {
         }
         $copy setLocation $x $y
         $copy setPlacementStatus PLACED
+        if {$driver ne ""} {
+          copy_enable_driver $driver $copy ${name}_enable $x $y
+          incr enables
+        }
         incr added
       }
       incr index
     }
   }
-  puts "clock gates copied: $added"
+  puts "clock gates copied: $added, with their own enable cell: $enables"
   detailed_placement
 }
 

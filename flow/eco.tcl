@@ -105,9 +105,12 @@ if {$resized || $drc_added} {
 }
 
 # Repair hold with the HB delay cells allowed, with every placed cell locked so that only the new
-# buffers move in legalization. The repair means routing the level again from the start, so it runs
-# where the worst hold is under 10 ps, with a margin of 12 ps: the second pass left +7.7 ps here, and
-# after its reroute the sign-off read -3.7 ps at FF. HOLD_ECO=0 leaves every level as routed.
+# buffers move in legalization. The repair means routing the level again from the start, and that
+# reroute took the worst hold at FF down by 11.4 ps in the second pass (+7.7 ps here, -3.7 ps at the
+# sign-off) and by 9.2 ps in experiment E2 (+6.6 ps before a repair with a 12 ps margin, -2.6 ps
+# after the reroute, -2.1 ps at the sign-off, on response registers whose clock gate copy hangs on a
+# long clock wire). So the repair runs where the worst hold is under 25 ps, with a margin of 25 ps,
+# twice the larger drop. HOLD_ECO=0 leaves every level as routed.
 set worst_hold [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]],
                           [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]])}]
 puts [format "worst hold slack %.1f ps" $worst_hold]
@@ -120,9 +123,10 @@ foreach inst [$block getInsts] {
 }
 set cells_before [llength [$block getInsts]]
 
-if {$hold_eco && $worst_hold < 10.0} {
+set hold_margin 25.0
+if {$hold_eco && $worst_hold < $hold_margin} {
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-  repair_timing -hold -hold_margin 12 -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin -repair_tns 100
   set_dont_use $dont_use_cells
 }
 detailed_placement
