@@ -11,11 +11,165 @@ file mkdir $out_dir
 read_db $build_dir/final.odb
 set block [ord::get_db_block]
 
+# Return a rectangle {x0 y0 x1 y1} less a list of holes, as rectangles. The region is cut into slabs
+# at the holes' edges, and a rectangle grows along x while its free interval stays the same.
+proc subtract_boxes {region holes} {
+  lassign $region region_x0 region_y0 region_x1 region_y1
+  set inside {}
+  set edges [list $region_x0 $region_x1]
+  foreach hole $holes {
+    lassign $hole x0 y0 x1 y1
+    if {$x1 <= $region_x0 || $x0 >= $region_x1 || $y1 <= $region_y0 || $y0 >= $region_y1} continue
+    set x0 [expr {max($x0, $region_x0)}]
+    set x1 [expr {min($x1, $region_x1)}]
+    lappend inside [list $x0 [expr {max($y0, $region_y0)}] $x1 [expr {min($y1, $region_y1)}]]
+    lappend edges $x0 $x1
+  }
+  set edges [lsort -integer -unique $edges]
+  set rects {}
+  set growing {}
+  foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+    set cuts {}
+    foreach hole $inside {
+      lassign $hole x0 y0 x1 y1
+      if {$x0 <= $left && $x1 >= $right} {
+        lappend cuts [list $y0 $y1]
+      }
+    }
+    set free {}
+    set y $region_y0
+    foreach cut [lsort -integer -index 0 $cuts] {
+      lassign $cut y0 y1
+      if {$y0 > $y} {
+        lappend free [list $y $y0]
+      }
+      set y [expr {max($y, $y1)}]
+    }
+    if {$y < $region_y1} {
+      lappend free [list $y $region_y1]
+    }
+    set next {}
+    foreach interval $free {
+      dict set next $interval [expr {[dict exists $growing $interval] ? [dict get $growing $interval] : $left}]
+    }
+    dict for {interval start} $growing {
+      if {![dict exists $next $interval]} {
+        lappend rects [list $start [lindex $interval 0] $left [lindex $interval 1]]
+      }
+    }
+    set growing $next
+  }
+  dict for {interval start} $growing {
+    lappend rects [list $start [lindex $interval 0] $region_x1 [lindex $interval 1]]
+  }
+  return $rects
+}
+
 switch $view {
   abstract {
-    # Block M1 to M7 over the whole outline, so that the chip routes over the block only on M8 and
-    # above, and keep the supply pins on M9.
-    write_abstract_lef -bloat_occupied_layers $out_dir/sortie_pcl.lef
+    # The tool's -bloat_occupied_layers gives the pins and one obstruction over the outline on every
+    # layer that the block uses. Its obstructions cover the pins, which the chip's router then can't
+    # reach, and the reserved M7 tracks, so they are formed again below.
+    set tool_lef $out_dir/sortie_pcl.tool.lef
+    write_abstract_lef -bloat_occupied_layers $tool_lef
+    set channel [open $tool_lef]
+    set text [read $channel]
+    close $channel
+    if {![regexp -indices {\n  OBS\n(.*?)\n  END\n} $text -> body_at]} {
+      error "$tool_lef has no OBS section"
+    }
+
+    # keep the tool's entries of layers that carry no routing
+    set tech [ord::get_db_tech]
+    set dbu [$block getDbUnitsPerMicron]
+    set kept {}
+    set used {}
+    foreach {entry name rects} [regexp -all -inline {    LAYER (\S+) ;\n((?:     RECT [^\n]*\n?)*)} [string range $text {*}$body_at]] {
+      set layer [$tech findLayer $name]
+      if {$layer eq "NULL"} {
+        error "$tool_lef obstructs an unknown layer $name"
+      }
+      if {[$layer getType] eq "ROUTING"} {
+        lappend used $name
+      } else {
+        append kept [string trimright $entry \n] \n
+      }
+    }
+    puts "layers that the block uses: [join $used { }]"
+
+    # Clear each pin by one pitch of its layer. A supply pin's clearance runs the whole height, so
+    # that the chip's straps can come onto it from the north or south.
+    set die [$block getDieArea]
+    set clearances {}
+    foreach bterm [$block getBTerms] {
+      set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          set layer [$box getTechLayer]
+          set pitch [$layer getPitch]
+          if {$supply} {
+            set hole [list [expr {[$box xMin] - $pitch}] [$die yMin] [expr {[$box xMax] + $pitch}] [$die yMax]]
+          } else {
+            set hole [list [expr {[$box xMin] - $pitch}] [expr {[$box yMin] - $pitch}] \
+                        [expr {[$box xMax] + $pitch}] [expr {[$box yMax] + $pitch}]]
+          }
+          dict lappend clearances [$layer getName] $hole
+        }
+      }
+    }
+
+    # Leave every reserved M7 track open over the whole height, with the band that the
+    # manufacturability check gives it (half a wire and one spacing each side of its centre), and
+    # obstruct M7 in strips between the bands.
+    set m7 [$tech findLayer M7]
+    set band [expr {[$m7 getWidth] / 2 + [$m7 getSpacing]}]
+    set origin [expr {round(0.016 * $dbu)}]
+    set step [expr {round(0.256 * $dbu)}]
+    set strips {}
+    set left [$die xMin]
+    set reserved 0
+    for {set x $origin} {$x + [$m7 getWidth] / 2 <= [$die xMax]} {incr x $step} {
+      if {$x - $band > $left} {
+        lappend strips [list $left [$die yMin] [expr {$x - $band}] [$die yMax]]
+      }
+      set left [expr {$x + $band}]
+      incr reserved
+    }
+    if {$left < [$die xMax]} {
+      lappend strips [list $left [$die yMin] [$die xMax] [$die yMax]]
+    }
+    puts [format "%d reserved M7 tracks left open, %.3f um wide, M7 obstructed in %d strips" $reserved \
+            [expr {2.0 * $band / $dbu}] [llength $strips]]
+
+    # Write the routing layers' obstructions less the pin clearances. The M7 strips stand for the
+    # block's minimum-width wires on the three tracks between, and carry that width as their design
+    # rule width. Without it the kit's spacing table asks 0.072 um from a strip as wide as these, and
+    # the reserved tracks could not be used.
+    set obstructions {}
+    foreach name $used {
+      set layer [$tech findLayer $name]
+      set regions [expr {$name eq "M7" ? $strips : [list [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]}]
+      set holes [expr {[dict exists $clearances $name] ? [dict get $clearances $name] : {}}]
+      set rects {}
+      foreach region $regions {
+        lappend rects {*}[subtract_boxes $region $holes]
+      }
+      append obstructions "    LAYER $name"
+      if {$name eq "M7"} {
+        append obstructions [format " DESIGNRULEWIDTH %.3f" [expr {[$layer getWidth] / double($dbu)}]]
+      }
+      append obstructions " ;\n"
+      foreach rect $rects {
+        append obstructions [format "     RECT  %s ;\n" [join [lmap value $rect {format %.3f [expr {$value / double($dbu)}]}] " "]]
+      }
+      puts "$name: [llength $rects] obstruction rectangles, [llength $holes] pin clearances"
+    }
+    set text [string replace $text {*}$body_at [string trimright "$kept$obstructions" \n]]
+    set channel [open $out_dir/sortie_pcl.lef w]
+    puts -nonewline $channel $text
+    close $channel
+    file delete $tool_lef
+
     write_verilog -remove_cells {TAPCELL* FILLER*} $out_dir/sortie_pcl.v
     file copy -force $build_dir/../pcl_slice/final.v $out_dir/pcl_slice.v
     puts "wrote $out_dir/sortie_pcl.lef, sortie_pcl.v and pcl_slice.v"
@@ -174,8 +328,36 @@ switch $view {
     puts -nonewline $channel [join $out \n]
     close $channel
     puts "power and ground pins: [expr {[llength $written] ? [join $written {, }] : "none"}]"
-    file delete $view_sdc $spef
     puts "wrote $lib_file"
+
+    # write_timing_model forms each clock-to-output table from the late analysis alone, so a chip
+    # that times hold on it takes the block's outputs to change later than they can. Write a
+    # second view for hold, read with read_liberty -min, whose tables are lowered by the block's own
+    # late less early arrival at each load, measured here without derates as the model was formed.
+    # The margin covers the clock pin's wire, which the model times from an ideal edge at the pin
+    # and the block from its own driver: on a routed slice the lowered view still read 9.1 ps (SS)
+    # and 5.5 ps (FF) above the block's early timing.
+    set hold_margin [dict get {slow 10.0 fast 6.0} $view]
+    set arrivals [output_arrivals [model_loads $lib_file]]
+    set early_file $out_dir/sortie_pcl_${view}_early.lib
+    set lowered [write_early_view $lib_file $early_file $arrivals $hold_margin]
+    set groups {}
+    dict for {pin range} $lowered {
+      regsub {\[\d+\]$} $pin {} group
+      lassign $range least most
+      if {[dict exists $groups $group]} {
+        lassign [dict get $groups $group] known_least known_most
+        set least [expr {min($least, $known_least)}]
+        set most [expr {max($most, $known_most)}]
+      }
+      dict set groups $group [list $least $most]
+    }
+    puts "clock-to-output lowered for hold, margin $hold_margin ps included:"
+    foreach group [lsort [dict keys $groups]] {
+      puts [format "  %-14s %6.1f to %6.1f ps" $group {*}[dict get $groups $group]]
+    }
+    file delete $view_sdc $spef
+    puts "wrote $early_file"
   }
   constraints {
     # Write the functional constraints as the tree resolves them, drivers included, so that the

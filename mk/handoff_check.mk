@@ -2,10 +2,10 @@
 
 # The views are read from HANDOFF_DIR, and the block's own timing from its sign-off run (TOP_SIGNOFF)
 # with the final slice views. VIEWS_DIR, given on the command line, names other slice views.
-# BREAK=lef, direction or setup (1 for all three) plants that fault in a copy first.
+# BREAK=lef, m7, direction, setup or early (1 for all five) plants that fault in a copy first.
 HANDOFF_CHECK_DIR := $(BUILD)/handoff_check
 HANDOFF_CHECK_VIEWS = $(if $(filter command line,$(origin VIEWS_DIR)),$(VIEWS_DIR),$(FINAL_VIEWS_DIR))
-HANDOFF_FAULTS := lef direction setup
+HANDOFF_FAULTS := lef m7 direction setup early
 
 .PHONY: handoff-check handoff-check-faults
 

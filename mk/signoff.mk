@@ -2,8 +2,8 @@
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF := $(HANDOFF_DIR)/sortie_pcl.gds $(HANDOFF_DIR)/sortie_pcl.lef $(HANDOFF_DIR)/sortie_pcl_slow.lib \
-  $(HANDOFF_DIR)/sortie_pcl_fast.lib $(HANDOFF_DIR)/sortie_pcl.v $(HANDOFF_DIR)/sortie_pcl.spef \
-  $(HANDOFF_DIR)/pcl_slice.spef $(HANDOFF_DIR)/sortie_pcl.sdc
+  $(HANDOFF_DIR)/sortie_pcl_slow_early.lib $(HANDOFF_DIR)/sortie_pcl_fast.lib $(HANDOFF_DIR)/sortie_pcl_fast_early.lib \
+  $(HANDOFF_DIR)/sortie_pcl.v $(HANDOFF_DIR)/sortie_pcl.spef $(HANDOFF_DIR)/pcl_slice.spef $(HANDOFF_DIR)/sortie_pcl.sdc
 
 .PHONY: signoff handoff signoff-slice signoff-top
 
@@ -18,8 +18,8 @@ $(3) $(if $(word 2,$(3)),&:,:) $(BUILD)/$(1)/final.odb $(FINAL_SLICE_VIEWS) flow
 	  || { tail -n 20 $(HANDOFF_DIR)/$(1)_$(2).log; exit 1; }
 endef
 $(eval $(call handoff_rules,sortie_pcl,abstract,$(HANDOFF_DIR)/sortie_pcl.lef $(HANDOFF_DIR)/sortie_pcl.v))
-$(eval $(call handoff_rules,sortie_pcl,slow,$(HANDOFF_DIR)/sortie_pcl_slow.lib))
-$(eval $(call handoff_rules,sortie_pcl,fast,$(HANDOFF_DIR)/sortie_pcl_fast.lib))
+$(eval $(call handoff_rules,sortie_pcl,slow,$(HANDOFF_DIR)/sortie_pcl_slow.lib $(HANDOFF_DIR)/sortie_pcl_slow_early.lib))
+$(eval $(call handoff_rules,sortie_pcl,fast,$(HANDOFF_DIR)/sortie_pcl_fast.lib $(HANDOFF_DIR)/sortie_pcl_fast_early.lib))
 $(eval $(call handoff_rules,sortie_pcl,constraints,$(HANDOFF_DIR)/sortie_pcl.sdc))
 $(eval $(call handoff_rules,sortie_pcl,parasitics,$(HANDOFF_DIR)/sortie_pcl.spef))
 $(eval $(call handoff_rules,pcl_slice,parasitics,$(HANDOFF_DIR)/pcl_slice.spef))

@@ -13,7 +13,8 @@ its sign-off run (``TOP_SIGNOFF``, default ``build/signoff/sortie_pcl``) with th
 
 No routed hand-off views exist yet. The three clean ``make signoff`` runs stopped in the slice's
 routing stages (``runs/make-signoff.rst``), so the check was run on views written from run 3's
-placed top, and its timing comparison was tried on run 3's routed slice. Both are described below.
+placed top, and its timing comparison was tried on run 3's routed slice and, for the hold views, on
+the routed slice of experiment E2. All three are described below.
 
 What is read back
 -----------------
@@ -30,18 +31,27 @@ What is read back
    * - ``sortie_pcl.lef``
      - OpenROAD, after the kit's technology and cell LEFs
      - its signal pins are exactly the netlist's ports, with the same directions
-   * - ``sortie_pcl_slow.lib``, ``sortie_pcl_fast.lib``
+   * - ``sortie_pcl.lef`` obstructions
+     - OpenROAD, as above
+     - every layer from M1 to M9 is obstructed over the outline except one pitch around each pin
+       (the whole height around a supply pin) and the reserved M7 tracks; no obstruction overlaps a
+       pin of its layer; every reserved M7 track is open over the whole height, 0.048 um each side
+       of its centre; every M7 obstruction has a design rule width of 0.032 um
+   * - ``sortie_pcl_slow.lib``, ``sortie_pcl_fast.lib`` and their early views
+       ``sortie_pcl_slow_early.lib``, ``sortie_pcl_fast_early.lib``
      - OpenROAD and OpenSTA
      - the same for its pins; its power and ground pins are the LEF's supply pins; every data
        input carries a ``max_transition`` no smaller than the edge that the block's own
-       ``BUFx4_ASAP7_75t_R`` drivers give its slowest port
+       ``BUFx4_ASAP7_75t_R`` drivers give its slowest port; an early view differs from its normal
+       view only in the clock-to-output tables, and none of their values is later
    * - ``sortie_pcl.gds``
      - KLayout's Python module
      - every text of the top cell lies on a ``.LABEL`` layer of the kit's layer map (datatype 2
        of each metal, ``M4.LABEL`` is 40/2), names a LEF pin and lies inside one of that pin's
        shapes on the same metal, and every LEF pin has one
    * - Liberty timing
-     - OpenSTA, the block as one cell in a wrapper netlist
+     - OpenSTA, the block as one cell in a wrapper netlist, the normal view read with
+       ``read_liberty -max`` and the early view with ``-min``
      - for each port group (a port with its bus index dropped) and corner, the model's worst setup
        and hold slack is at most 1 ps better than the routed block's
 
@@ -130,8 +140,16 @@ streams it, with the slice and SRAM cells empty. The netlist has 404 ports. The 
      - pass
 
 Its timing comparison misses by up to 809 ps before the change and 729 ps after it, in both
-directions, and tells nothing about the model: the placed top has no clock tree, so ``core_clk`` is one net from the pin to every
-sink, with a 1,959 ps edge at SS on the port.
+directions, and tells nothing about the model: the placed top has no clock tree, so ``core_clk`` is
+one net from the pin to every sink, with a 1,959 ps edge at SS on the port.
+
+The abstract and the early views of the sections below were written from the same database with the
+present ``flow/handoff.tcl`` (each Liberty session 276 s at SS and 329 s at FF, 0.83 GB, one
+thread). Each early view has 660 clock-to-output tables, lowered by 22.7 to 511.4 ps at SS and 15.7
+to 350.1 ps at FF, and ``make handoff-check`` passes every check of the LEF and the four Liberty
+views. These lowerings come from the unbuffered clock net and mean nothing for a routed top, and the
+output hold groups still fail the comparison (``res_valid`` at SS: model less block +638.1 ps with
+the normal view for hold, +404.1 ps with the early view).
 
 Timing comparison on the routed slice
 -------------------------------------
@@ -187,35 +205,196 @@ The output hold row is the model's own limit. ``write_timing_model`` forms each 
 from the late analysis alone (its ``MakeTimingModel`` takes the maximum arrival), and a chip uses
 the same arc for hold. On the slice, without derates, the block's early analysis brings the falling
 ``rsp_valid`` 27 ps sooner than the model does in the wrapper, mostly from the smaller end of each
-pin's capacitance range. One Liberty table cannot be both at least the late arrival and at most the
-early one, so ``make handoff-check`` is expected to fail the block's output hold groups too, until
-the hand-off carries separate views for hold (OpenSTA's ``read_liberty -min``) or the integration
-notes give the chip a hold margin on the block's outputs.
+pin's capacitance range. The hold views below were made for it.
+
+Abstract obstructions
+---------------------
+
+``write_abstract_lef -bloat_occupied_layers`` writes one obstruction over the whole outline on
+every layer that the block uses, M1 to M9. That obstruction covers the reserved M7 tracks, which
+the chip must be able to route on, and it covers every pin too, where the chip's detailed router
+finds no access point. ``flow/handoff.tcl`` keeps the tool's pins and its list of used layers and
+forms the routing layers' obstructions again:
+
+* Each layer is obstructed over the outline less one pitch around each pin, so that a pin on the
+  edge can be reached from outside.
+* M7 is obstructed in strips between the reserved tracks (x = 0.016 + 0.256 k um). Each track is
+  left open over the whole height, 0.048 um each side of its centre, which is the band that the
+  manufacturability check gives it (half a wire and one spacing). The strips are 0.16 um wide and
+  carry ``DESIGNRULEWIDTH 0.032``, the width of the block's wires on the three tracks between.
+  Without it the kit's spacing table, which applies to obstructions at their drawn width since the
+  technology LEF sets ``USEMINSPACING OBS OFF``, asks 0.072 um from a shape that wide, and a chip
+  wire on a reserved track, 0.032 um from the strip, would break it.
+* M8 is obstructed over the whole outline, and M9 everywhere except a column one pitch wider
+  than each supply pin, over the whole height. M8 and M9 carry only the block's power, so the chip
+  gets no signal room over the block on them, while the M9 straps stay open as pins that the
+  chip's own straps can run onto from the north or south edge.
+
+Non-routing layers (the threshold-voltage implants) keep the tool's obstruction over the outline.
+
+.. list-table:: Abstract of run 3's placed top
+   :header-rows: 1
+
+   * - Check
+     - ``-bloat_occupied_layers``
+     - Changed
+   * - reserved M7 tracks open over the whole height
+     - 0 of 1,912
+     - 1,912 of 1,912
+   * - M7 strips between the tracks obstructed
+     - 1,912 of 1,912 (one rectangle)
+     - 1,912 of 1,912 (1,913 rectangles)
+   * - pins overlapped by an obstruction of their layer
+     - all 404 signal pins and the 90 supply straps
+     - none
+   * - outline left open beyond the pin clearances, M1 to M9
+     - 0 um2
+     - 0 um2
+   * - M7 obstructions with a design rule width of 0.032 um
+     - none
+     - all 1,913
+
+The other layers have 1 (M1, M2, M3, M8), 5 (M4, M6), 12 (M5) and 91 (M9) rectangles.
+
+Hold views
+----------
+
+``write_timing_model`` forms each clock-to-output table from the late analysis alone (its
+``MakeTimingModel`` keeps the latest arrival of each clock edge), and a chip that reads one view
+times hold with the same table. One Liberty table cannot be both at least the late arrival and at
+most the early one, so ``make handoff`` now writes an early view beside each normal view, in the
+same OpenROAD session:
+
+* ``sortie_pcl_slow_early.lib`` (library ``sortie_pcl_slow_early``) beside ``sortie_pcl_slow.lib``
+* ``sortie_pcl_fast_early.lib`` (library ``sortie_pcl_fast_early``) beside ``sortie_pcl_fast.lib``
+
+An early view is the finished normal view with each clock-to-output table lowered, point by point,
+by the block's own late less early arrival at that output, rise and fall, at each load of the
+table, measured without derates and with the view's clock edge, as the model was formed. Each
+output transition table is lowered by the late less early slew. A margin of 10 ps at SS and 6 ps at
+FF is taken off besides, for the reason below. The input checks are the normal view's.
+
+You read the two views of a corner together, the normal one for setup and the early one for hold.
+``help read_liberty`` in this machine's OpenSTA and OpenROAD gives
+``read_liberty [-corner corner] [-min] [-max] [-infer_latches] filename``::
+
+  read_liberty -corner ss -max sortie_pcl_slow.lib
+  read_liberty -corner ss -min sortie_pcl_slow_early.lib
+  read_liberty -corner ff -max sortie_pcl_fast.lib
+  read_liberty -corner ff -min sortie_pcl_fast_early.lib
+
+``scripts/handoff_timing.tcl`` reads the views of one corner a session in the same way, without
+``-corner``. Both corners
+were also read together in one OpenSTA session, with ``define_corners ss ff`` and the four views of
+E2's routed slice below. With 13.63 fF on ``rsp_valid`` the latest arrival was 417.23 ps at SS and
+267.17 ps at FF, the normal views' rising tables at that load, and the earliest 380.52 ps and
+244.24 ps, the early views' falling tables, so each analysis took its own view.
+
+Hold views on E2's routed slice
+-------------------------------
+
+No routed top exists, so the early views were tried on the routed slice of experiment E2
+(``final.odb`` with the parasitics of its sign-off run), in sessions outside make. The model steps
+of ``flow/handoff.tcl`` were run with ``pcl_slice`` in place of the top, the slice's macros and
+constraints, and edges of 80 ps on ``core_clk`` and 14 to 47 ps on data at SS, 40 ps and 6 to 22 ps
+at FF. The comparison steps of ``scripts/handoff_timing.tcl`` ran with the same changes against
+E2's sign-off netlist and parasitics. In the column before, the normal view was read for hold as
+well.
+
+.. list-table:: Model less block on E2's routed slice, output groups (ps); above 1 ps the model is optimistic
+   :header-rows: 1
+
+   * - Check
+     - SS before
+     - SS after
+     - FF before
+     - FF after
+   * - hold, ``rsp_valid``
+     - +28.5
+     - -1.7
+     - +18.6
+     - -1.4
+   * - hold, ``rsp_hit``
+     - +31.4
+     - -0.4
+     - +20.7
+     - -0.3
+   * - hold, ``rsp_priority``
+     - +29.2
+     - -1.4
+     - +19.1
+     - -1.2
+   * - hold, ``rsp_rule_id``
+     - +31.1
+     - -0.5
+     - +20.4
+     - -0.4
+   * - hold, ``scan_out``
+     - +30.7
+     - -0.4
+     - +20.5
+     - -0.3
+   * - setup, all five groups
+     - -9.4 to -7.7
+     - unchanged
+     - -5.8 to -4.3
+     - unchanged
+
+The block's late less early arrival at the slice outputs is 21.5 to 25.4 ps at SS and 15.0 to
+16.8 ps at FF, and almost the same at every load (``rsp_valid`` falling: 21.8 ps at 1.44 fF, 21.8 ps at 92.16 fF). Lowered by
+that alone, the early views still read 7.8 to 9.1 ps (SS) and 4.4 to 5.5 ps (FF) above the block.
+The path reports show where: the model times the clock from an ideal 80 ps edge at the slice's pin,
+and puts the wire from the pin to the first ``BUFx12f`` into that buffer's delay (62.4 ps against
+37.2 ps in the block), while the block's own ``BUFx4_ASAP7_75t_R`` driver takes most of that wire
+into its delay at the pin (54.2 ps against 38.8 ps in the wrapper, without derates). The margin
+covers this. It was set from the slice. The top's clock pin lies about 4 um from the trunk's first
+buffer, so its share there is likely smaller, and the margin is then pessimistic for hold. That has
+not been measured.
+
+The input groups are unchanged by the early views: setup at SS is within 1 ps of the block except
+``core_rst_n`` (+3.3 ps), and at FF ``core_rst_n`` (+3.2 ps) and ``req_key`` (+1.4 ps) read above
+it, while input hold reads 9.4 to 10.3 ps (SS) and 6.3 to 6.4 ps (FF) below it, from the same
+clock pin wire.
 
 Faults on bad views
 -------------------
 
-``make handoff-check-faults`` on the placed top's changed views plants each fault in a copy under
-``build/handoff_check/`` and requires the check to fail after it. Lines from the run:
+``make handoff-check-faults`` on the placed top's present views plants each fault in a copy under
+``build/handoff_check/`` and requires the check to fail after it. It passed, with five faults: a
+LEF pin removed (``lef``), a reserved M7 track obstructed over the whole height in the LEF
+(``m7``), an output of the slow view made an input (``direction``), every setup check of the slow
+view lowered by 50 ps (``setup``), and the slow view's unlowered tables given as its early view
+(``early``). Lines from the run:
 
 .. code-block:: text
 
    handoff-check with BREAK=lef
-   fault: pin ahb_haddr[0] removed from the LEF copy .../handoff_check/fault.lef
+   fault: pin ahb_haddr[0] removed from the LEF copy
    FAIL: 1 netlist ports have no pin in LEF, first {ahb_haddr[0]}
+   FAIL: M5: 12 obstructions, 0.0127 um2 of the outline open beyond the pin clearances, first gap (240.576, 326.028) to (240.672, 326.160)
    FAIL: 1 texts of the stream are no LEF pin's label, first {ahb_haddr[0] on M5}
+   handoff-check with BREAK=m7
+   fault: the reserved M7 track at x 244.496 um obstructed over the whole height in the LEF copy
+   FAIL: 1911 of 1912 reserved M7 tracks open over the whole height, 0.096 um wide, obstructed at x 244.496
    handoff-check with BREAK=direction
    fault: output ahb_hreadyout made an input in the slow Liberty copy
    FAIL: 1 pins of the ss Liberty differ in direction from the netlist, first {ahb_hreadyout input}
      ahb_hreadyout  ss     setup   1301.47      none  FAIL: a path only in the block
    handoff-check with BREAK=setup
    fault: 470 setup checks lowered by 50 ps in the slow Liberty copy
+   FAIL: ss early view: 470 values of the input checks differ from the normal view
      key_data       ss     setup  -1147.42   -669.72       477.70  FAIL: the model is optimistic
+   handoff-check with BREAK=early
+   fault: the slow view's clock-to-output tables copied unlowered into the early view copy
+     res_valid      ss     hold    -616.41     21.67       638.08  FAIL: the model is optimistic
 
 The setup fault moves every input group's setup at SS by 50 ps (``key_data`` from -719.72 to
 -669.72 ps). Since the placed top fails the timing comparison already, that fault was also planted
 on a small block of 30 cells whose inputs pass, where it turns ``key_data`` from -1.23 to +48.77 ps
-and fails it.
+and fails it. The early fault moves the output hold groups at SS back to the normal view's figures
+(``res_valid`` from +404.13 to +638.08 ps). On a slice whose output hold passes, the same fault is
+the column before in the table of E2's routed slice, where every output group fails by 28.5 to
+31.4 ps at SS.
 
 Not checked
 -----------
@@ -229,5 +408,8 @@ Not checked
   routed block.
 * The comparison on the routed slice ran outside make, and its residuals at the inputs are not
   explained to the picosecond.
-* Output hold in the model is optimistic by about 20 to 30 ps, as above, and nothing was changed
-  for it.
+* The early views were compared with the block on E2's routed slice only, and their margin of
+  10 ps at SS and 6 ps at FF comes from that slice. The comparison must be read again on the routed
+  top, and the margin set from it.
+* The abstract was read in OpenROAD and checked shape by shape, but no chip was routed with it, so
+  the use of the reserved tracks and the pin access in a detailed route are untried.

@@ -171,10 +171,14 @@ switch $step {
 
   model {
     set model_lib $::env(MODEL_LIB)
+    set early_lib $::env(EARLY_LIB)
     set wrapper $::env(WRAPPER)
-    need $model_lib $wrapper $constraints
+    need $model_lib $early_lib $wrapper $constraints
     read_kit $tag
-    read_liberty $model_lib
+
+    # read the normal view for setup and the early view for hold, as the chip reads them
+    read_liberty -max $model_lib
+    read_liberty -min $early_lib
     read_verilog $wrapper
     link_design ${design}_wrapper
     set block [get_cells u_block]
