@@ -3,6 +3,7 @@
 source flow/setup.tcl
 source flow/parasitics.tcl
 source flow/timing_model.tcl
+source flow/early_model.tcl
 set view $::env(VIEW)
 set out_dir $::env(HANDOFF_DIR)
 set views_dir $::env(VIEWS_DIR)

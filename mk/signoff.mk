@@ -10,7 +10,7 @@ HANDOFF := $(HANDOFF_DIR)/sortie_pcl.gds $(HANDOFF_DIR)/sortie_pcl.lef $(HANDOFF
 # one session for each hand-off view: $(1) level, $(2) view, $(3) files, which one session writes
 # together (a grouped target, so that make -j runs it once)
 define handoff_rules
-$(3) $(if $(word 2,$(3)),&:,:) $(BUILD)/$(1)/final.odb $(FINAL_SLICE_VIEWS) flow/handoff.tcl flow/timing_model.tcl flow/setup.tcl
+$(3) $(if $(word 2,$(3)),&:,:) $(BUILD)/$(1)/final.odb $(FINAL_SLICE_VIEWS) flow/handoff.tcl flow/timing_model.tcl flow/early_model.tcl flow/setup.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	@echo "hand-off $(2) of $(1)"
 	@LEVEL=$(1) VIEW=$(2) HANDOFF_DIR=$(HANDOFF_DIR) VIEWS_DIR=$(FINAL_VIEWS_DIR) THREADS=$$(THREADS) \
