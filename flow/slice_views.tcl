@@ -131,6 +131,18 @@ switch $view {
     close $channel
     puts [format "mean clock arrival at the registers %.1f ps" $latency]
 
+    # Write the model with the outputs unloaded and the parasitics read again. write_timing_model
+    # sets the port loads aside, but the wires stay reduced with the SDC's load on them, so each
+    # clock-to-output table counted that load twice (28.2 ps at SS on rsp_valid of a routed slice at
+    # 11.52 fF), and the top's setup into the merge with it.
+    set_load 0 [all_outputs]
+    if {$routed} {
+      foreach corner [sta::scenes] {
+        read_spef -corner $corner $views_dir/pcl_slice_$view.spef
+      }
+    } else {
+      estimate_parasitics -placement
+    }
     set lib_file $views_dir/pcl_slice_$view.lib
     write_timing_model -library_name pcl_slice_$view -cell_name pcl_slice $lib_file
 

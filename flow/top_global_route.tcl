@@ -46,11 +46,13 @@ global_route -congestion_report_file $report -critical_nets_percentage 10
 estimate_parasitics -global_routing
 report_corner_slack
 
-# A second round on the new routes, routing only the nets that it changes. Hold is repaired here
-# too with a margin, since a hold repair on the routed top means routing it again from the start,
-# which took 3 h 40 min in the first pass. The margin is 10 ps: with 5 the fourth pass left +5.3 ps
-# at FF here and -1.2 ps on four scan inputs once routed and extracted.
-global_route -start_incremental
+# A second round on the new routes, with hold repaired too with a margin, since a hold repair on
+# the routed top means routing it again from the start, which took 3 h 40 min in the first pass.
+# The margin is 10 ps: with 5 the fourth pass left +5.3 ps at FF here and -1.2 ps on four scan
+# inputs once routed and extracted. The round ends in a whole route, as the first does: the
+# incremental route that it had stopped in clean run 4 in its setup repair on a wrapped edge usage
+# (GRT-0228, usage 65535 against 3300), this OpenROAD's fault in restoring routes during
+# repair_timing.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design {*}$drv_margins
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
@@ -60,7 +62,7 @@ repair_timing -hold -hold_margin 10 -repair_tns 100
 set_dont_use $dont_use_cells
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $report
+global_route -congestion_report_file $report -critical_nets_percentage 10
 estimate_parasitics -global_routing
 
 # report
