@@ -534,3 +534,21 @@ record; the slice's floorplan runs share ``slice-floorplan``.
      - 0
      - 0 (routing)
      -
+   * - ``make-signoff``, run 4, slice sign-off (``--record``)
+     - slice
+     - sign-off, clean clone of 4c030f5: SIGNOFF PASS, 28 passed
+     - +8.2
+     - 0
+     - +4.4
+     - 0
+     - 0 (routing)
+     - 1948.3
+   * - ``make-signoff``, run 4, top
+     - top
+     - global route stage, stopped in its second round on GRT-0228
+     - -48.6
+     - -3147.1
+     - -36.0
+     -
+     -
+     -
