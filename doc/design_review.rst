@@ -142,7 +142,11 @@ and each flow run's outcome is given in its record in ``runs/``.
        describes, with the slice's own tree spanning 197.7 to 289.3 ps behind its pin. Slice of
        experiment E2 (``runs/make-signoff.rst``), with its sign-off's parasitics: 312.0 ps of
        insertion and 88.9 ps of skew at SS (76.8 ps at FF), over 80 (listed), from an early subtable
-       word SRAM to a late leaf register.
+       word SRAM to a late leaf register. Slice of clean run 4 (``runs/make-signoff.rst``), with
+       its sign-off's parasitics: 304.8 ps of insertion and 92.3 ps of skew at SS (78.3 ps at FF),
+       over 80 (listed). The same tree read 62.1 ps on the clock-tree stage's placement estimates
+       and 88.9 ps on the global route's: the registers behind some clock gates arrive up to 50 ps
+       later once routed than the clock-tree stage estimated, others 2 to 5 ps later.
    * - B5
      - low
      - Fed over its whole M5 straps, the slice's drop analysis leaves out the drop along a strap

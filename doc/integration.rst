@@ -30,9 +30,15 @@ Hand-off views
    * - ``sortie_pcl.gds``
      - layout of the block, with the four slices' layout merged in
    * - ``sortie_pcl.lef``
-     - abstract of the block: outline, pins, obstructions
+     - abstract of the block: outline, pins, obstructions on M1 to M9 with every reserved M7 track
+       left open and each pin cleared by one pitch
    * - ``sortie_pcl_slow.lib``, ``sortie_pcl_fast.lib``
-     - timing model at SS and at FF, formed on the routed block with its extracted wires
+     - timing model at SS and at FF, formed on the routed block with its extracted wires; read each
+       with ``read_liberty -max`` for setup
+   * - ``sortie_pcl_slow_early.lib``, ``sortie_pcl_fast_early.lib``
+     - the same models with clock-to-output lowered to the block's early arrival; read each with
+       ``read_liberty -min`` beside its normal view, so that hold at your registers is not
+       optimistic (``runs/handoff.rst``)
    * - ``sortie_pcl.v``, ``pcl_slice.v``
      - netlists of the top and of the slice
    * - ``sortie_pcl.spef``, ``pcl_slice.spef``
@@ -567,25 +573,21 @@ The first four rows stand in ``signoff/pending``. The others are open for the ha
      - 125.5 ps at SS and 110.8 ps at FF on the flow's extraction, 111.1 ps and 98.2 ps in flat timing
      - fifth pass, ``runs/sortie_pcl_route.rst``
    * - ``core_clk`` skew in a slice, limit 80 ps
-     - 81.4 ps at SS, 76.0 ps at FF
-     - fifth pass, ``runs/pcl_slice_route.rst``
+     - 92.3 ps at SS, 78.3 ps at FF
+     - clean run 4, ``runs/make-signoff.rst``
    * - clock wire off its layers, limit zero shapes
-     - top 1,262 shapes (1,035.6 um) off M6 and M7, slice 107 shapes (62.7 um) off M4 and M5. The
-       reserved M7 tracks at the top and the padding at both levels are clean.
-     - fifth pass, ``runs/sortie_pcl_route.rst`` and ``runs/pcl_slice_route.rst``
+     - top 1,262 shapes (1,035.6 um) off M6 and M7 (fifth pass), slice 151 shapes (96.3 um) off M4
+       and M5 (clean run 4). The reserved M7 tracks at the top and the padding at both levels are
+       clean.
+     - ``runs/sortie_pcl_route.rst``, ``runs/make-signoff.rst``
    * - clean ``make signoff``
-     - not completed. Runs 1 and 2 stopped in the slice's global route (GRT-0183, then GRT-0172).
+     - not completed. Run 4 signed the slice off and stopped in the top's global route stage on
+       GRT-0228, with setup at -48.6 ps there; the top has not been routed on the present flow.
      - ``runs/make-signoff.rst``
-   * - reserved tracks in the LEF abstract
-     - not left open. Written as ``flow/handoff.tcl`` writes it (``write_abstract_lef
-       -bloat_occupied_layers``) on the clean run's placed database, the abstract has one obstruction
-       over the whole outline on every layer from M1 to M9. Without that option the block's own
-       obstructions on the reserved tracks still merge into one M7 obstruction over the outline.
-       Until the abstract is corrected, take the reserved tracks from this guide.
-     - read on ``build/sortie_pcl/3_place.odb`` of the clean run, commit e3931f4
    * - read-back of the hand-off views
-     - not recorded (``runs/handoff.rst``)
-     -
+     - only on views of run 3's placed top (LEF, Liberty and labels pass, all 1,912 reserved M7
+       tracks open) and, for timing, on E2's routed slice; not yet on a routed top
+     - ``runs/handoff.rst``
    * - ``fabric_clk`` insertion and skew, mean ``core_clk`` arrival of the routed top
      - not measured since the third pass, and not recorded, as the Clocks section says
      -
