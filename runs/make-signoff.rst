@@ -329,3 +329,44 @@ already does (``runs/handoff.rst``).
 
 Run 4 did not reach the top's routing or sign-off. Its slice is the first of the present flow to
 pass the sign-off, with every check that applies, from a clean clone.
+
+Slice clock tree after run 4
+----------------------------
+
+Run 4's slice misses its skew limit (92.3 ps at SS with the sign-off's parasitics). The same tree
+reads 62.1 ps on the clock-tree stage's placement estimates, on which ``balance_clock_sinks`` judges
+it, and 88.9 ps on the global route's, so the balance is made on an estimate that routing then
+overturns. Arrivals at each register's clock pin, routed less estimated, are 2 to 5 ps for most
+clock gates' registers and 36 to 50 ps for about a dozen gates. The late register
+``u_leaf.s4_fields[21]`` shows where: its path passes ``clkbuf_4_6__f_core_clk``, a last-level tree
+buffer whose net ``clknet_4_6__leaf_core_clk`` reaches eight loads over 82.9 um of half perimeter
+and was routed as 140 um of M4 and M5 (34.0 fF against 23.1 fF estimated). The balance buffer at
+its far end took 79.7 ps routed against 47.4 ps estimated.
+
+Two experiments, each from run 4's placement in a scratch copy, the clock-tree stage and the global
+route stage at four threads, judged with ``scripts/clock_tree.tcl`` on the global route:
+
+.. list-table:: Slice tree experiments (ps, SS)
+   :header-rows: 1
+
+   * - Change
+     - Skew, clock-tree stage
+     - Skew, global route
+     - Outcome
+   * - none (run 4)
+     - 62.1
+     - 88.9
+     - routed with the sign-off's parasitics: 92.3
+   * - E4: ``-sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 25``
+     - 62.1
+     - not run
+     - the tree is unchanged: the builder clusters register sinks only, and this tree's sinks are the
+       clock gates and SRAMs
+   * - E5: a buffer for each group of loads within 30 um on the tree's last-level nets (37 buffers)
+     - 58.1
+     - 173.6
+     - worse: the last-level nets still span the same region, now to the new buffers, and one of
+       them took 130.2 ps at global route; insertion 435.7 ps
+
+Neither change was kept. What is left to try is a tree whose last level spans less, so that its
+nets are short enough for the estimate to hold, or a balance judged on the global route's wires.
