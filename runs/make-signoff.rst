@@ -336,8 +336,9 @@ Slice clock tree after run 4
 Run 4's slice misses its skew limit (92.3 ps at SS with the sign-off's parasitics). The same tree
 reads 62.1 ps on the clock-tree stage's placement estimates, on which ``balance_clock_sinks`` judges
 it, and 88.9 ps on the global route's, so the balance is made on an estimate that routing then
-overturns. Arrivals at each register's clock pin, routed less estimated, are 2 to 5 ps for most
-clock gates' registers and 36 to 50 ps for about a dozen gates. The late register
+overturns. Arrivals at the registers' clock pins, routed less estimated and averaged over each of
+the 159 last nets, run from 2.5 to 49.6 ps (median 16.4 ps), and 15 nets, all behind clock gates or
+split buffers, take 36 ps or more. The late register
 ``u_leaf.s4_fields[21]`` shows where: its path passes ``clkbuf_4_6__f_core_clk``, a last-level tree
 buffer whose net ``clknet_4_6__leaf_core_clk`` reaches eight loads over 82.9 um of half perimeter
 and was routed as 140 um of M4 and M5 (34.0 fF against 23.1 fF estimated). The balance buffer at
