@@ -3,7 +3,9 @@ Clean make signoff
 
 ``make signoff`` builds both levels from the RTL, signs each off, writes the hand-off views and runs
 the project's checks (``scripts/make_signoff.sh``). Each run starts from a fresh clone of the
-repository with an empty build folder, with the kit and tools of the machine image.
+repository with an empty build folder, with the kit and tools of the machine image. The sign-off
+compares the locked limits only where they lie beside the clone, as they lie beside the working
+repository; run 4's slice sign-off ran without them and its ``lock`` check was not applicable.
 
 Phases and thread counts on the 15-core machine:
 
