@@ -356,10 +356,65 @@ for {set round 1} {$round <= 4} {incr round} {
   if {$kept == 0} break
 }
 report_corner_slack
+
+# 3. Hold. Where an endpoint's hold at either corner is under the hold target, each cell on its data
+# path (the launch register aside) is made one flavour slower (SL to L to R), one change at a time; a
+# change stays only if the endpoint's hold gains and the worst setup at SS stays at the setup target
+# or where it was. The top's routed hold missed by up to 1.0 ps at FF at its global route (run 4,
+# after its whole reroute), and a hold buffer would need the level routed again.
+set hold_target [expr {[info exists ::env(HOLD_TARGET)] ? $::env(HOLD_TARGET) : 2.0}]
+proc endpoint_hold {pin} {
+  set worst 1e9
+  foreach corner {ss ff} {
+    set ends [find_timing_paths -path_delay min -scenes $corner -to $pin -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends]} {
+      set worst [expr {min($worst, [sta::time_sta_ui [[lindex $ends 0] slack]])}]
+    }
+  }
+  return $worst
+}
+set hold_swaps 0
+for {set round 1} {$round <= 4} {incr round} {
+  set candidates {}
+  foreach corner {ff ss} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 200 -endpoint_path_count 1 \
+                        -slack_max $hold_target -sort_by_slack] {
+      lappend candidates [list [$path_end pin] [data_path_cells $path_end]]
+    }
+  }
+  if {[llength $candidates] == 0} break
+  set kept 0
+  foreach candidate $candidates {
+    lassign $candidate end_pin cells
+    foreach cell $cells {
+      set before [endpoint_hold $end_pin]
+      if {$before >= $hold_target} break
+      set old [get_property $cell ref_name]
+      set slower [next_flavour $old slower]
+      if {$slower eq ""} continue
+      set master [$db findMaster $slower]
+      if {$master eq "NULL"} continue
+      set inst [sta::sta_to_db_inst $cell]
+      set setup_before [worst_slack ss max]
+      $inst swapMaster $master
+      if {[endpoint_hold $end_pin] > $before + 0.1 && [worst_slack ss max] >= min($setup_before, $setup_target)} {
+        incr kept
+      } else {
+        $inst swapMaster [$db findMaster $old]
+      }
+    }
+  }
+  incr hold_swaps $kept
+  puts [format "hold round %d: %d endpoints under %.1f ps, %d cells made slower, worst hold %.1f ps" \
+    $round [llength $candidates] $hold_target $kept [worst_hold]]
+  if {$kept == 0} break
+}
+report_corner_slack
 set hold [worst_hold]
 puts [format "worst hold slack %.1f ps" $hold]
-# A hold miss is left to the sign-off, which judges it with its own extraction: its buffers would
-# need the whole level routed again (1 h 16 min at fourteen threads for the top's third pass).
+# A hold miss that step 3 leaves goes to the sign-off, which judges it with its own extraction: its
+# buffers would need the whole level routed again (1 h 16 min at fourteen threads for the top's third
+# pass).
 if {$hold < 0.0} {
   puts [format "WARNING: hold misses by %.1f ps on the routed level, which this stage does not repair" $hold]
   report_checks -path_delay min -scenes ff -group_path_count 10 -endpoint_path_count 1 -format end
@@ -382,4 +437,4 @@ foreach inst [$block getInsts] {
   }
 }
 close $channel
-puts "$count flavour swaps written to $build_dir/eco_swaps.txt ($data_swaps in step 1b, $clock_swaps in step 2)"
+puts "$count flavour swaps written to $build_dir/eco_swaps.txt ($data_swaps in step 1b, $clock_swaps in step 2, $hold_swaps in step 3)"
