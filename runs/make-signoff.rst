@@ -373,3 +373,45 @@ route stage at four threads, judged with ``scripts/clock_tree.tcl`` on the globa
 
 Neither change was kept. What is left to try is a tree whose last level spans less, so that its
 nets are short enough for the estimate to hold, or a balance judged on the global route's wires.
+
+Run 4, top resumed
+------------------
+
+The top was taken on in run 4's clone after commit 0c4d511 (slice views without the doubled output
+load, a whole route ending the top's second global route round), by ``make`` at the same thread
+counts. Make rebuilt only what the two files reach: the slice views (views of the clock-tree slice
+and of the final slice), the top's global placement and everything after it. The slice kept run
+4's databases, since none of its inputs changed. The flavour stage's hold step (below) came into
+the clone, by a pull of commit ee516bd, while the top's detailed route ran.
+
+.. list-table:: Top, run 4 resumed (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold at FF
+   * - placement, on the clock-tree views (ideal clocks)
+     - +2.6
+     - -11.1
+   * - clock tree (856 gate copies, each with its enable cell), placement estimates
+     - +1.2
+     - +6.4
+   * - global route: first round (2,055 repeaters, 332 cells resized), whole route
+     - -13.6
+     - +0.7
+   * - second round (820 repeaters, 39 cells resized, 135 hold buffers), whole route; no overflow,
+       47 minutes for the stage
+     - -8.4
+     - -1.0
+
+With the views' output load counted once, the response paths into ``u_hit_bitmap.mask`` left the
+worst list: the clock tree stage read +1.2 ps where run 4 read -50.2 ps. The worst setup endpoints
+at global route are slice write-data pins (``u_slice3/upd_data[21]`` -8.5 ps, ``u_slice1/upd_data[18]``
+-3.2 ps, ``u_slice3/upd_data[26]`` -1.8 ps), and hold misses by up to 1.0 ps at FF on the intake's
+key registers (``u_intake.intake_key_upper[76]`` and six more), after the second round had repaired
+hold to +10.0 ps before its whole route.
+
+A hold buffer on the routed top would mean routing it again. The flavour stage, which already mends
+setup by threshold flavour without touching a wire, now also mends hold under 2 ps at either
+corner: each cell on a missing path's data path is made one flavour slower where the endpoint gains
+and setup stays at its target. On run 4's slice, where hold is +4.4 ps, it changes nothing.
