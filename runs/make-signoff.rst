@@ -415,3 +415,25 @@ A hold buffer on the routed top would mean routing it again. The flavour stage, 
 setup by threshold flavour without touching a wire, now also mends hold under 2 ps at either
 corner: each cell on a missing path's data path is made one flavour slower where the endpoint gains
 and setup stays at its target. On run 4's slice, where hold is +4.4 ps, it changes nothing.
+
+The top was then routed (``make top-route top-gds``, 13 threads):
+
+.. list-table:: Top, run 4 resumed, after routing (ps, the flow's extraction)
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold at FF
+   * - detailed route (no marker, 68.9 min, 24.6 GB at its peak), extracted
+     - -19.1
+     - -7.3
+   * - flavour stage, step 1 (25 swaps kept, 8 size changes taken back)
+     - -10.1
+     - -7.3
+   * - step 1b (6 cells made SL) and step 2 (``u_update_engine.u_data_lower_gate.u_icg_copy13``
+       made SL on the launch side, 11 registers)
+     - +5.7
+     - -7.3
+   * - step 3 (4 cells on the one missing path made slower); final database, no wire changed
+     - +5.7
+     - +2.4
