@@ -218,12 +218,58 @@ Pictures of the four kinds were taken with ``save_image`` in the GUI, one net sh
 kept. The guide comparison and the chain count were made with short scripts outside the repository
 on a copy of the same database.
 
+Top, run 4 resumed
+------------------
+
+``scripts/clock_wire_table.tcl`` on the routed top of run 4 resumed (``build/sortie_pcl/final.odb``,
+commit ee516bd's flow; ``runs/clock-wire-shapes.sortie_pcl.csv``) agrees with the check: 1,067 shapes
+(1,173.2 um) off M6 and M7, with no shape on a reserved M7 track and padding clean.
+
+.. list-table:: Top shapes by kind (shapes, um)
+   :header-rows: 1
+
+   * - Kind
+     - M2
+     - M3
+     - M4
+     - M5
+     - All layers with vias
+   * - detour
+     - 59, 52.7
+     - 170, 332.0
+     - 110, 190.8
+     - 80, 165.8
+     - 579, 741.3
+   * - pin to pin
+     - 73, 58.3
+     - 126, 117.2
+     - 72, 134.7
+     - 28, 94.7
+     - 342, 405.9
+   * - via landing
+     - 3, 1.7
+     - 10, 5.0
+     - 17, 8.8
+     - 21, 6.5
+     - 81, 22.0
+   * - jog
+     - 0
+     - 0
+     - 2, 1.0
+     - 21, 3.1
+     - 65, 4.0
+
+``core_clk``'s nets hold 995 shapes (1,079.7 um) and ``fabric_clk``'s 72 (93.5 um). The trunk from
+the south pin to the die center, ``clock_trunk_root_clock``, alone has 29 shapes and 225.2 um on M4
+and M5: the detailed router took long parts of it below M6. The rest spreads over the tree's
+branch and last-level nets in the spine, each with tens of um. The top has the slice's causes
+(no clock layer range of the detailed router's own) on a larger scale, and the fix proposed above
+was not tried at either level.
+
 Not checked
 -----------
 
-- The top: the clean run stopped before the top was routed, so no top database was read, and the
-  1,262 shapes of the fifth pass are not classified. ``make clock-wire-table LEVEL=sortie_pcl``
-  reads a top database as the check does.
+- The top's shapes are counted and classified by kind only; their causes were not traced net by net.
 - The slice's final database, whose whole reroute can give other counts than its detailed route.
 - The proposed change has not been tried. Whether the detailed router builds plain via stacks from
   M1 when its bottom layer is M4 is not known.
