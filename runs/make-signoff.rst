@@ -437,3 +437,34 @@ The top was then routed (``make top-route top-gds``, 13 threads):
    * - step 3 (4 cells on the one missing path made slower); final database, no wire changed
      - +5.7
      - +2.4
+
+The hand-off views were written from these databases (``make handoff``, one thread, 6 minutes),
+and the checks on the databases ran beside the top's sign-off (``make checks-db``, one thread):
+
+.. list-table:: Project checks on run 4's databases (the top resumed)
+   :header-rows: 1
+
+   * - Check
+     - Outcome
+   * - manufacturability, slice
+     - FAIL: 151 clock wire shapes off M4 and M5 (96.3 um); padding clean
+   * - manufacturability, top
+     - FAIL: 1,067 clock wire shapes off M6 and M7 (1,173.2 um); reserved M7 tracks and padding
+       clean
+   * - cell mix
+     - pass: SLVT 2.1% of the slice's 15,437 cells, 5.1% of the top's 40,628, 3.3% of the block's
+       102,376
+   * - clock tree, slice, clock-tree database
+     - pass: skew 62.1 ps and insertion 265.6 ps at SS, 59.4 ps and 175.1 ps at FF (placement
+       estimates)
+   * - clock tree, slice, final database
+     - FAIL at SS: skew 92.3 ps, insertion 304.8 ps; pass at FF: 78.3 ps, 203.1 ps
+   * - clock tree, top, clock-tree database
+     - FAIL: skew across the block 108.8 ps at SS (insertion 424.6 ps) and over 100 at FF
+   * - clock tree, top, final database (the flow's extraction)
+     - FAIL: skew across the block 133.5 ps and insertion 662.0 ps at SS (limits 100 and 595),
+       103.5 ps and 463.0 ps at FF; slice pins within 7.9 ps (pass)
+   * - scan shift on the final netlists
+     - pass: 44 chains (8 of the slice, 36 of the top)
+   * - four-state
+     - pass
