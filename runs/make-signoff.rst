@@ -460,7 +460,8 @@ and the checks on the databases ran beside the top's sign-off (``make checks-db`
    * - clock tree, slice, final database
      - FAIL at SS: skew 92.3 ps, insertion 304.8 ps; pass at FF: 78.3 ps, 203.1 ps
    * - clock tree, top, clock-tree database
-     - FAIL: skew across the block 108.8 ps at SS (insertion 424.6 ps) and over 100 at FF
+     - FAIL: skew across the block 135.2 ps and insertion 622.9 ps at SS, 108.8 ps and 424.6 ps
+       at FF (placement estimates, with the slice views' latency)
    * - clock tree, top, final database (the flow's extraction)
      - FAIL: skew across the block 133.5 ps and insertion 662.0 ps at SS (limits 100 and 595),
        103.5 ps and 463.0 ps at FF; slice pins within 7.9 ps (pass)
