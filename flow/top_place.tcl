@@ -16,6 +16,14 @@ apply_padding
 estimate_parasitics -placement
 report_corner_slack
 
+# Give each load of a tie cell its own tie cell beside it. Synthesis ties bit 2 of every slice's
+# req_op low with one TIELO, and that net across the die reached the slice pins with 1.02 ns of
+# slew (run 4 resumed, sign-off's electrical check; the slice views allow 90 ps), since
+# repair_design leaves a constant net alone.
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+estimate_parasitics -placement
+
 # repair slew, capacitance and fanout, then setup, and legalize
 # The functional constraints hold the scan enable and mode at 0, and repair_design leaves a constant
 # net alone, so it would leave scan_en driving every scan flop without a buffer. Both are set free
