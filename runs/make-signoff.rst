@@ -469,3 +469,73 @@ and the checks on the databases ran beside the top's sign-off (``make checks-db`
      - pass: 44 chains (8 of the slice, 36 of the top)
    * - four-state
      - pass
+
+The top's sign-off (``make signoff-top-run``, ``-j 13``, 73 minutes) on these databases::
+
+  FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 6 pins over; worst u_slice0/req_op[2] 1.021 ns (at most 0.09), u_slice2/req_op[2] 0.9549 ns (at most 0.09)
+  PASS  slack        36 of 36 items passed
+  FAIL  levels       0 of 1 items passed
+        fail pcl_slice: build/signoff/pcl_slice/report.json says FAIL
+  FAIL  record       18 of 22 items passed
+        fail excepted_endpoints: 10372, recorded as 4740 (within 0.02)
+        fail exceptions: 22, recorded as 18 (within 0.02)
+        fail multicycles: 5, recorded as 1 (within 0.02)
+        fail synth_cells: 23042, recorded as 22494 (within 450)
+  SIGNOFF FAIL sortie_pcl (not signed off): 27 passed; failed: electrical, levels, record; not
+  applicable: frozen, antenna, rebuilt, faults
+
+Setup is +5.7 ps at SS and hold +2.4 ps at FF, power 249.0 mW; drc, lvs, routing, ir, power, clocks
+and the rest pass, and ``lock`` passed with the locked limits beside the clone. The three misses:
+
+* ``electrical``: bit 2 of every slice's ``req_op`` is constant, and synthesis ties it low with one
+  ``TIELOx1`` (``hilomap -singleton``) whose net runs across the die to four slice pins, at 1.02 ns
+  of slew against the 90 ps that the slice views now allow at their inputs. ``repair_design`` leaves
+  a constant net alone. The top's placement stage now gives each load its own tie cell
+  (``repair_tie_fanout``, 4e5a963; on run 4's stitched top: five tie cells, placement slack
+  unchanged). The top has not been built again with it.
+* ``levels``: the slice's report in ``build/signoff/pcl_slice`` is phase 2's, which failed on
+  ``record`` before the figures were recorded; the ``--record`` run that passed wrote its report to
+  its own folder.
+* ``record``: ``runs/signoff.csv`` holds the fifth pass's figures for the top.
+
+The checks on the sign-off runs, run one at a time beside it:
+
+.. list-table:: Flat timing and IR share on run 4's sign-off runs (ps)
+   :header-rows: 1
+
+   * - Run
+     - Setup
+     - Hold
+     - Clock
+     - View against flat
+   * - func, SS
+     - +5.7
+     - +20.9
+     - insertion 627.0, skew 128.0 (limits 595, 100)
+     - inputs pessimistic by 3.6 to 30.2; output hold optimistic by 24.5 to 28.0 (``rsp_*``),
+       ``scan_in`` hold by 2.3, ``scan_out`` by 5.9 (setup) and 16.5 (hold)
+   * - func, FF
+     - +231.1
+     - +2.4
+     - insertion 450.1, skew 101.9
+     - output hold optimistic by 16.1 to 18.0 (``rsp_*``, ``scan_out``)
+   * - shift, SS
+     - +737.0
+     - +28.3
+     - insertion 622.2, skew 123.2
+     - the ``rsp_*`` and scan groups have paths only on the views: the views keep every arc, and
+       the flat netlist has them switched off by the shift mode's case analysis
+   * - IR share
+     - VDD 0.508% in the slice and 1.472% at the top, 1.980% in all; VSS 0.602%, 1.456%, 2.058%
+     -
+     - pass
+     -
+
+Flat timing meets setup and hold in both modes at both corners; it misses on the clock's insertion
+and skew across the block and on the view comparison. The output hold rows are the limit that
+``runs/handoff.rst`` describes for the hand-off Liberty: ``write_timing_model`` forms each
+clock-to-output arc from the late analysis alone. The sign-off reads one Liberty a corner for the
+slice, so the views cannot carry an early arc beside the late one as the hand-off's early views
+do. In shift mode the comparison itself is at fault: it should apply the mode's case analysis to
+the slice pins before it compares.
