@@ -9,20 +9,21 @@ at the SS corner (0.63 V, 100 C) with 45 SRAM macros.
 
 ![Routed top level, M6 and M7: four slices in the quadrants, the spine between them](runs/sortie_pcl_routed.png)
 
-The block is not signed off. Clean `make signoff` run 4 (commit 4c030f5, `runs/make-signoff.rst`)
-brought the slice to SIGNOFF PASS on the present flow, every applicable check of it passing (28,
-with the locked limits and the run's figures recorded in `runs/signoff.csv`), and stopped in the
-top's global route stage on a fault of this OpenROAD's incremental router (GRT-0228), with setup
-at -48.6 ps there on the slice response paths into the merge. Both causes are fixed in the flow
-(a whole route in the stage's second round, and slice views that no longer count the output load
-twice), but the top has not been routed or signed off on the present flow. The top's figures in
-the table below are still the fifth pass's, whose slice views read the slice's input checks too
-small.
+The block is not signed off. Clean `make signoff` run 4 (a fresh clone of commit 4c030f5,
+`runs/make-signoff.rst`) brought the slice to SIGNOFF PASS, every applicable check passing (28,
+with the locked limits, its figures recorded in `runs/signoff.csv`), and stopped in the top's
+global route on a fault of this OpenROAD's incremental router (GRT-0228). With that stage and the
+slice views fixed, the top was built on in the same clone (run 4 resumed, flow of commit ee516bd):
+routed with no marker, its sign-off passed slack (setup +5.7 ps at SS, hold +2.4 ps at FF), drc,
+lvs, routing, power and ir, and failed on electrical (a tie net to four slice pins at 1.02 ns of
+slew, fixed in the flow since but not rebuilt), levels and record. Flat timing across both levels
+meets setup and hold in both modes. The figures below come from run 4 and its resumed top unless a
+row names the fifth pass.
 
-Still open, in `signoff/pending`: the clean run through the top, flat timing (cause fixed in the
-views, not yet measured on the present flow), clock skew (92.3 ps in run 4's slice, limit 80;
-125.5 ps across the fifth pass's block, limit 100), clock wire off its layers at both levels
-(151 shapes on run 4's slice), and the hand-off views of a routed top.
+Still open, in `signoff/pending`: a clean run that passes both levels, clock insertion (627.0 ps,
+limit 595) and skew across the block (128.0 ps, limit 100) and in the slice (92.3 ps, limit 80),
+clock wire off its layers at both levels (151 shapes in the slice, 1,067 at the top), the slice
+views' optimism on output hold (up to 28 ps against flat timing), and release 1.0.
 
 RTL freeze: the RTL is frozen at commit 11bd9a1. A later RTL change needs a reason from a report, a
 review or a failing test, and is recorded in `runs/rtl-freeze.rst`; two such changes, to simulation-only
@@ -36,19 +37,19 @@ SRAM is an estimate.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C | 943 ps | slice, sign-off: setup +8.2 ps (SS), hold +4.4 ps (FF), pass (run 4); top, sign-off on the fifth pass's slice views: setup +5.2 ps (SS), hold +6.8 ps (FF), pass; flat across both levels (fifth pass): setup -35.2 ps (SS), hold +7.0 ps (FF), miss; run 4's top at global route: -48.6 ps | `runs/make-signoff.rst` (run 4), `runs/sortie_pcl_signoff.rst` (fifth pass) |
+| Core clock at SS, 0.63 V, 100 C | 943 ps | slice, sign-off: setup +8.2 ps (SS), hold +4.4 ps (FF), pass; top, sign-off on the slice views: setup +5.7 ps (SS), hold +2.4 ps (FF), pass; flat across both levels: setup +5.7 ps (SS), hold +2.4 ps (FF), pass | `runs/make-signoff.rst` (run 4, top resumed) |
 | Lookup rate | at least 1,060 M/s | 1,060.4 M/s | `signoff --only bench`, `+test=workload` |
 | Key to result | at most 14 cycles | 11 cycles | same |
-| Cells as placed | about 94,000 | 98,474 standard cells in the routed block of the fifth pass (37,814 at the top, 15,165 in each slice), fillers and taps aside; 58,135 at synthesis | `make cell-mix`, `runs/cell_count.rst` |
+| Cells as placed | about 94,000 | 102,376 standard cells in the routed block (40,628 at the top, 15,437 in each slice), fillers and taps aside; 58,930 at synthesis (23,042 at the top, 8,972 in each slice) | `make cell-mix`, sign-off figures, run 4 |
 | SRAM macros | 45 | 45 | `runs/cell_count.rst` |
-| Slice starting utilization | 50% | 49.9% at the start, 53.6% routed (fifth pass); top 71.4% routed | `make cell-mix` |
-| SLVT share | at most 25% of cells | slice 3.3% routed (499 of 15,165, fifth pass); block 3.2% (3,180 of 98,474) | `make cell-mix` |
-| Clock insertion | 350 ps slice, 595 ps block | slice 304.8 ps (SS, run 4, clock-tree check with the sign-off's parasitics); block 557.1 ps at SS on the fifth pass's extraction (pass), 528.5 ps in its flat timing | `make clock-tree`, `make flat-timing`, `runs/sortie_pcl_route.rst` |
-| Clock skew | 80 ps slice, 100 ps block | slice 92.3 ps (SS) and 78.3 ps (FF), run 4, miss; block 125.5 ps at SS (110.8 at FF) on the fifth pass's extraction, 111.1 ps in its flat timing (98.2 at FF), miss; slice pins within 2.1 ps (limit 10) | `make clock-tree`, `make flat-timing` |
-| Static IR drop | 1% slice, 2% top | slice 0.602% (run 4's sign-off), fed at the top's via stacks; top 1.472% on VDD with the slices' power (fifth pass's whole run, 249.2 mW), 2.133% in all (`make ir-share`, fifth pass) | `runs/make-signoff.rst`, `runs/sortie_pcl_signoff.rst` |
-| Manufacturability counts | all zero | slice: 151 clock shapes off M4 and M5 (96.3 um, run 4); top: 1,262 clock shapes off M6 and M7 (1,035.6 um, fifth pass); reserved M7 tracks and padding clean at both | `make manufacturability` |
+| Slice starting utilization | 50% | 49.9% at the start, 53.6% routed (run 4) | `make cell-mix`, sign-off figures |
+| SLVT share | at most 25% of cells | slice 2.1% routed (320 of 15,437); top 5.1%; block 3.3% (3,359 of 102,376), run 4 | `make cell-mix` |
+| Clock insertion | 350 ps slice, 595 ps block | slice 304.8 ps (SS, clock-tree check with the sign-off's parasitics), pass; block 627.0 ps at SS in flat timing (450.1 at FF), miss | `make clock-tree`, `make flat-timing`, run 4 |
+| Clock skew | 80 ps slice, 100 ps block | slice 92.3 ps (SS) and 78.3 ps (FF), miss; block 128.0 ps at SS and 101.9 ps at FF in flat timing, miss; slice pins within 7.9 ps (limit 10) | `make clock-tree`, `make flat-timing`, run 4 |
+| Static IR drop | 1% slice, 2% top | slice 0.508% on VDD and 0.602% on VSS, fed at the top's via stacks; top 1.472% and 1.456% with the slices' power (249.0 mW in all); 1.980% and 2.058% summed (limit 3%) | sign-off, `make ir-share`, run 4 |
+| Manufacturability counts | all zero | slice: 151 clock shapes off M4 and M5 (96.3 um); top: 1,067 clock shapes off M6 and M7 (1,173.2 um); reserved M7 tracks and padding clean at both | `make manufacturability`, run 4 |
 | Line and branch coverage | at least 90% | 100% and 100% | `signoff --only coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 96.7% and 90%; top 96.7% and 75% (fifth pass) | `signoff` (mutants) |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 96.7% and 90%; top 96.7% and 75% (run 4) | `signoff` (mutants) |
 
 Open items, with their figures, are listed in `signoff/pending`.
 
