@@ -552,3 +552,12 @@ record; the slice's floorplan runs share ``slice-floorplan``.
      -
      -
      -
+   * - ``make-signoff``, run 4 resumed, top sign-off
+     - top
+     - sign-off, run 4's clone with the flow of ee516bd: SIGNOFF FAIL (electrical, levels, record), 27 passed
+     - +5.7
+     - 0
+     - +2.4
+     - 0
+     - 0 (routing)
+     - 6089.8
