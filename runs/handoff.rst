@@ -413,3 +413,48 @@ Not checked
   top, and the margin set from it.
 * The abstract was read in OpenROAD and checked shape by shape, but no chip was routed with it, so
   the use of the reserved tracks and the pin access in a detailed route are untried.
+
+Run 4's routed top
+------------------
+
+``make handoff`` and ``make handoff-check`` ran on the databases of run 4's resumed top (flow of
+commit ee516bd, ``runs/make-signoff.rst``), with the block's own timing from its sign-off run. Every
+structural check passes on the routed block: each of the 404 netlist ports has a LEF pin and a pin
+in all four Liberty views with the same direction, the LEF leaves all 1,912 reserved M7 tracks open
+with 1,912 strips obstructed between them and no pin covered, the supply pins agree, the stream's
+404 labels lie on their LEF pins, and the early views lower 2,310 clock-to-output values at SS by
+17.0 to 45.7 ps with none later than the normal view. The input edges of the views (50 ps at SS,
+25 ps at FF) enclose the routed block's slowest, 45.7 ps and 22.4 ps on ``scan_mode``.
+
+.. list-table:: Model less block by port group on the routed top (ps; above 1 ps the model is optimistic)
+   :header-rows: 1
+
+   * - Corner
+     - Check
+     - Groups
+     - Range
+   * - SS
+     - setup
+     - 22
+     - -12.41 to +3.04
+   * - SS
+     - hold (early view)
+     - 21
+     - -11.33 to +2.44
+   * - FF
+     - setup
+     - 22
+     - -4.10 to +2.58
+   * - FF
+     - hold (early view)
+     - 21
+     - -7.47 to +0.59
+
+The read-back fails on 11 groups, optimistic by 1.45 to 3.04 ps: the AHB-Lite inputs' hold at SS
+(``ahb_haddr`` +2.31, ``ahb_hready`` +2.44, ``ahb_hsel`` +2.43 and four more), the AHB-Lite
+outputs' setup at SS (``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``, about +3.0), and
+``key_ready`` setup (+1.45 at SS, +2.58 at FF). The AHB-Lite ports are timed on ``fabric_clk``,
+whose pin edge in the views (22 ps at SS) was taken from ``core_clk``'s without a measurement, and
+the model sees each port as one lumped load. These residuals were not traced further. The core
+outputs' hold, which was 20 to 30 ps optimistic before the early views, now reads pessimistic
+(``scan_out`` -7.97 ps at SS, -5.62 at FF).
