@@ -572,6 +572,10 @@ The first four rows stand in ``signoff/pending``. The others are open for the ha
    * - ``core_clk`` skew across the block, limit 100 ps
      - 125.5 ps at SS and 110.8 ps at FF on the flow's extraction, 111.1 ps and 98.2 ps in flat timing
      - fifth pass, ``runs/sortie_pcl_route.rst``
+   * - ``core_clk`` insertion and skew across the block, limits 595 ps and 100 ps (run 4)
+     - flat timing with the sign-off's parasitics: insertion 627.0 ps and skew 128.0 ps at SS,
+       450.1 ps and 101.9 ps at FF
+     - run 4 resumed, ``runs/make-signoff.rst``
    * - ``core_clk`` skew in a slice, limit 80 ps
      - 92.3 ps at SS, 78.3 ps at FF
      - clean run 4, ``runs/make-signoff.rst``
@@ -585,9 +589,10 @@ The first four rows stand in ``signoff/pending``. The others are open for the ha
        GRT-0228, with setup at -48.6 ps there; the top has not been routed on the present flow.
      - ``runs/make-signoff.rst``
    * - read-back of the hand-off views
-     - only on views of run 3's placed top (LEF, Liberty and labels pass, all 1,912 reserved M7
-       tracks open) and, for timing, on E2's routed slice; not yet on a routed top
-     - ``runs/handoff.rst``
+     - on run 4's routed top the LEF, all four Liberty views and the stream labels pass, with all
+       1,912 reserved M7 tracks open; the timing model reads 1.5 to 3.0 ps optimistic on the AHB-Lite
+       ports and ``key_ready`` (limit 1 ps), so allow 3 ps on those ports
+     - run 4 resumed, ``runs/handoff.rst``
    * - ``fabric_clk`` insertion and skew, mean ``core_clk`` arrival of the routed top
      - not measured since the third pass, and not recorded, as the Clocks section says
      -

@@ -526,6 +526,11 @@ The checks on the sign-off runs, run one at a time beside it:
      - insertion 622.2, skew 123.2
      - the ``rsp_*`` and scan groups have paths only on the views: the views keep every arc, and
        the flat netlist has them switched off by the shift mode's case analysis
+   * - shift, FF
+     - +820.6
+     - +10.5
+     -
+     - as in shift at SS
    * - IR share
      - VDD 0.508% in the slice and 1.472% at the top, 1.980% in all; VSS 0.602%, 1.456%, 2.058%
      -
