@@ -166,12 +166,7 @@ proc spatial_groups {sinks max_count max_span} {
 proc enable_driver {gate} {
   set net [[$gate findITerm ENA] getNet]
   while {$net ne "NULL"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq ""} {
       return ""
     }
