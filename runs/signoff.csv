@@ -27,14 +27,14 @@ sortie_pcl,bench_traffic_start_ns,18026.4
 sortie_pcl,cell_area_um2,6018.62
 sortie_pcl,core_area_um2,157248
 sortie_pcl,die_area_um2,159641
-sortie_pcl,excepted_endpoints,4740
-sortie_pcl,exceptions,18
+sortie_pcl,excepted_endpoints,10372
+sortie_pcl,exceptions,22
 sortie_pcl,hold_slack_ns,0.006795
 sortie_pcl,max_delays_ns,0.943
-sortie_pcl,multicycles,1
+sortie_pcl,multicycles,5
 sortie_pcl,period_ns,0.943
 sortie_pcl,power_mw,249.162
 sortie_pcl,setup_slack_ns,0.005165
-sortie_pcl,synth_cells,22494
+sortie_pcl,synth_cells,23042
 sortie_pcl,timed_endpoints,32652
 sortie_pcl,wire_length_um,754633
