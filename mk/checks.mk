@@ -10,6 +10,7 @@ DB ?=
 SPEF ?=
 SLICE_DB ?= $(BUILD)/pcl_slice/final.odb
 BREAK ?=
+BREAK_GATES ?=
 TOP_SIGNOFF ?= $(BUILD)/signoff/sortie_pcl
 SLICE_SIGNOFF ?= $(BUILD)/signoff/pcl_slice
 CHECKS_DIR := $(BUILD)/h3
@@ -42,7 +43,7 @@ cell-mix:
 # The flat run takes each level's final netlist and parasitics from its whole signoff run.
 flat-timing:
 	@mkdir -p $(CHECKS_DIR)
-	@MODE=$(MODE) CORNER=$(CORNER) BREAK=$(BREAK) TOP_SIGNOFF=$(TOP_SIGNOFF) SLICE_SIGNOFF=$(SLICE_SIGNOFF) sta -no_init -exit scripts/flat_timing.tcl 2>&1 \
+	@MODE=$(MODE) CORNER=$(CORNER) BREAK=$(BREAK) BREAK_GATES=$(BREAK_GATES) TOP_SIGNOFF=$(TOP_SIGNOFF) SLICE_SIGNOFF=$(SLICE_SIGNOFF) sta -no_init -exit scripts/flat_timing.tcl 2>&1 \
 	  | grep -v -e '^Warning' -e '^OpenSTA' -e '^License' -e '^This' -e '^under' -e '^$$' \
 	  | tee $(CHECKS_DIR)/flat_timing.$(MODE).$(CORNER).log
 
@@ -106,3 +107,9 @@ checks-faults: ir-share-cases
 	  grep -q '^fault:' $(CHECKS_DIR)/fault.log || { tail -n 5 $(CHECKS_DIR)/fault.log; echo "$$run failed before planting"; exit 1; }; \
 	  grep -E '^(fault|FAIL)' $(CHECKS_DIR)/fault.log; \
 	done
+	@echo "flat-timing in shift mode with the clock gates as the constraints hold them"; \
+	if $(MAKE) --no-print-directory flat-timing MODE=shift BREAK_GATES=1 > $(CHECKS_DIR)/fault.log 2>&1; then \
+	  echo "flat-timing passed with the clock gates as the constraints hold them"; exit 1; \
+	fi; \
+	grep -q '^FAIL: [0-9]* clock gates pass no clock' $(CHECKS_DIR)/fault.log || { tail -n 5 $(CHECKS_DIR)/fault.log; echo "flat-timing failed otherwise"; exit 1; }; \
+	grep -E '^(fault|FAIL)' $(CHECKS_DIR)/fault.log

@@ -72,6 +72,14 @@ foreach slice $slices {
 set clock_tree_built 1
 read_sdc $constraints
 set_propagated_clock [all_clocks]
+source scripts/shift_clock_gates.tcl
+set unclocked [open_shift_clock_gates $mode]
+if {$unclocked} {
+  puts "FAIL: $unclocked clock gates pass no clock, so their registers are untimed"
+  incr failures
+} else {
+  puts "pass: every clock gate passes the clock"
+}
 
 # The top SDC derates only the spine's SRAMs. The slices' SRAM views are typical only too, so they
 # take the same 10% as in the slice's own SDC.
@@ -164,8 +172,11 @@ set view_slack {}
 foreach line [split $view_output \n] {
   if {[regexp {^view (\S+) (max|min) (\S+)$} $line -> group side slack]} {
     dict set view_slack $group $side $slack
-  } elseif {[regexp {^(FAIL|fault)} $line]} {
+  } elseif {[regexp {^(FAIL|fault)} $line -> kind]} {
     puts $line
+    if {$kind eq "FAIL"} {
+      incr failures
+    }
   }
 }
 puts "slack through the slice pins by group, flat and on the slice views (ps):"

@@ -70,6 +70,11 @@ read_spef $top_spef
 set clock_tree_built 1
 read_sdc $constraints
 set_propagated_clock [all_clocks]
+source scripts/shift_clock_gates.tcl
+set unclocked [open_shift_clock_gates $mode]
+if {$unclocked} {
+  puts "FAIL: $unclocked clock gates of the top pass no clock, so their registers are untimed"
+}
 
 set groups {}
 foreach pin [get_pins -of_objects $slices] {
