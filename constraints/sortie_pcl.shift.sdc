@@ -21,6 +21,22 @@ set spine_srams [get_lib_cells {*/fakeram7_256x256 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $spine_srams
 set_timing_derate -late 1.10 -cell_delay $spine_srams
 
+# Where the slices are their timing views (the top's flow and sign-off), each view gives one table
+# for every arc, formed by write_timing_model from the late analysis with no derates, which serves
+# setup and hold alike. Against flat timing with the sign-off's parasitics (run 4), the views read
+# output hold up to 28.0 ps better at SS and 18.0 ps at FF, scan_out setup 5.9 ps better and
+# scan_in hold 2.3 ps better at SS. These derates on the views' arcs, in place of the 0.95 and
+# 1.05 above, and on their input checks, left no slice port group better on the views than flat in
+# either mode at either corner on run 4's databases (scripts/flat_timing.tcl compares them; an
+# early derate of 0.86 still left scan_out hold 2.7 ps better in shift mode at FF). With flat
+# netlists there is no such cell.
+set slice_views [get_lib_cells -quiet {pcl_slice_*/pcl_slice}]
+if {[llength $slice_views]} {
+  set_timing_derate -early 0.84 -cell_delay $slice_views
+  set_timing_derate -late 1.075 -cell_delay $slice_views
+  set_timing_derate -early 1.05 -cell_check $slice_views
+}
+
 # test controls, both high while the chains shift
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
