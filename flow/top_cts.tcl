@@ -63,9 +63,17 @@ set trunk_buffer BUFx12f_ASAP7_75t_L
 set spine_sinks [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 set trunk_net [add_clock_buffer clock_trunk_root $trunk_buffer $pin_x 4.0 $port_net]
 set center_net [add_clock_buffer clock_trunk_center $trunk_buffer $center_x $center_y $trunk_net]
+# The spine's sinks hang on a buffer of their own at the center. The tree builder moves the driver
+# of the net that it is given to the middle of that net's sinks: in run 4 it took the center buffer,
+# which the slices' arms hang on too, 77 um west and 36 um north of the die's center, and the
+# trunk from the south pin (224.9 um, most of it on M3) then gave the slice pins 110 ps of wire
+# and 332 ps of slew at SS in flat timing. With the center kept there (experiment E9 on run 4's
+# placement), the slice pins arrived 136 ps earlier at the global route (293.4 to 296.6 ps late at
+# SS on its estimates) and the block's insertion read 601.5 ps against 739.5 ps.
+set spine_net [add_clock_buffer clock_trunk_spine $trunk_buffer $center_x $center_y $center_net]
 foreach iterm $spine_sinks {
   $iterm disconnect
-  $iterm connect $center_net
+  $iterm connect $spine_net
 }
 detailed_placement
 puts "[llength $spine_sinks] spine sinks moved to the trunk's center"
@@ -73,7 +81,7 @@ puts "[llength $spine_sinks] spine sinks moved to the trunk's center"
 # Build the spine's trees for both clocks with LVT buffers, for the free registers, the clock gates
 # and the macros. Only the root nets are named, so the gated groups get no second tree.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -clk_nets [list [$center_net getName] fabric_clk] -buf_list $clock_buffers \
+clock_tree_synthesis -clk_nets [list [$spine_net getName] fabric_clk] -buf_list $clock_buffers \
   -root_buf BUFx12f_ASAP7_75t_L -no_insertion_delay -dont_use_dummy_load
 
 # Delay the early leaves of each clock to its latest.
@@ -113,14 +121,14 @@ foreach slice $slices {
 }
 detailed_placement
 
-# The spine tree's roots are what the tree builder put on the center net.
+# The spine tree's roots are what the tree builder put on the spine's net.
 set spine_roots {}
-foreach iterm [$center_net getITerms] {
+foreach iterm [$spine_net getITerms] {
   if {[$iterm isInputSignal] && ![string match clock_trunk_* [[$iterm getInst] getName]]} {
     lappend spine_roots $iterm
   }
 }
-puts "[llength $spine_roots] spine tree roots on the center net"
+puts "[llength $spine_roots] spine tree roots on the spine's net"
 
 # Return the mean clock arrival at the slice pins that an arm serves, in ps.
 proc arm_arrival {arm_net slices corner} {
@@ -201,9 +209,21 @@ set arm_inputs [lmap net [dict values $arm_nets] {
   }
   set found
 }]
+# The side that is early at the first round is the only one delayed, until it is within the tolerance
+# or has passed the other: with the side chosen again each round, run 4's tree went back and forth
+# (spine 392.7 ps against slices 485.1, then 498.3 against 483.1, 495.7 against 510.7 and 520.4
+# against 510.7 at SS), and the arms' buffer added 25 ps to every slice register, the block's
+# insertion among them.
+set early_side ""
 for {set round 0} {$round < 8} {incr round} {
   lassign [dict get [clock_arrivals $slice_latency $slices] ss] spine_ss slice_ss
   if {abs($slice_ss - $spine_ss) < 15.0} break
+  set side [expr {$slice_ss > $spine_ss ? "spine" : "slices"}]
+  if {$early_side eq ""} {
+    set early_side $side
+  } elseif {$side ne $early_side} {
+    break
+  }
   if {$slice_ss > $spine_ss} {
     # delay the spine tree
     set late $spine_roots
