@@ -17,13 +17,39 @@ proc model_loads {lib_file} {
   return [lsort -real -unique $loads]
 }
 
+# The slice views' own derates in the block's constraints, relative to the block-wide ones that a
+# chip puts on the block's model: {early late}. The constraints give the views' arcs their own
+# derates, since each view's single table comes from the late analysis (constraints/sortie_pcl.*.sdc).
+proc slice_view_derates {constraints} {
+  set channel [open $constraints]
+  set text [read $channel]
+  close $channel
+  foreach side {early late} {
+    if {![regexp "\nset_timing_derate -$side (\\S+) -cell_delay\n" $text -> block_wide]
+        || ![regexp "set_timing_derate -$side (\\S+) -cell_delay \\\$slice_views" $text -> views]} {
+      error "$constraints has no block-wide and slice view $side cell derates"
+    }
+    lappend result [expr {$views / $block_wide}]
+  }
+  return $result
+}
+
 # {port {clock {edge {rise|fall {load {late early late_slew early_slew}}}}}}: the latest and earliest
 # arrival of every clocked output, and its slew, at each load of the model's tables, with the
-# derates set aside as write_timing_model sets them aside. Edge is ^ or v of the launching clock.
-# The derates stay removed and the outputs keep the last load, so call it after the normal view is
-# written.
-proc output_arrivals {loads} {
+# derates set aside as write_timing_model sets them aside, or, given slice view derates, with those
+# alone on the slice views' arcs. Edge is ^ or v of the launching clock. The derates stay so and the
+# outputs keep the last load, so call it after the normal view is written.
+proc output_arrivals {loads {view_derates {}}} {
   unset_timing_derate
+  if {[llength $view_derates]} {
+    set views [get_lib_cells -quiet {pcl_slice_*/pcl_slice}]
+    if {![llength $views]} {
+      error "no slice view is loaded for its derates"
+    }
+    lassign $view_derates early late
+    set_timing_derate -early $early -cell_delay $views
+    set_timing_derate -late $late -cell_delay $views
+  }
   set arrivals {}
   foreach load $loads {
     set_load $load [all_outputs]
@@ -60,10 +86,11 @@ proc output_arrivals {loads} {
 }
 
 # Write a copy of the model for hold: each clock-to-output table lowered, point by point, by the
-# block's late less early arrival at that load and by margin ps, and each output transition by the
-# late less early slew. The checks of the inputs stay as they are. Returns the lowering by port,
+# block's late arrival at that load as the model was formed (arrivals) less its early arrival with
+# the slice views' derates (derated) and by margin ps, and each output transition by the late less
+# early slew. The checks of the inputs stay as they are. Returns the lowering by port,
 # {port {least most}} in ps.
-proc write_early_view {lib_file early_file arrivals margin} {
+proc write_early_view {lib_file early_file arrivals derated margin} {
   set channel [open $lib_file]
   set lines [split [read $channel] \n]
   close $channel
@@ -107,7 +134,11 @@ proc write_early_view {lib_file early_file arrivals margin} {
         if {![dict exists $arrivals {*}$key]} {
           error "no arrival of $pin from $clock $edge $rf at $load fF"
         }
-        lassign [dict get $arrivals {*}$key] late early late_slew early_slew
+        if {![dict exists $derated {*}$key]} {
+          error "no derated arrival of $pin from $clock $edge $rf at $load fF"
+        }
+        lassign [dict get $arrivals {*}$key] late - late_slew -
+        lassign [dict get $derated {*}$key] - early - early_slew
         if {$late eq "" || $early eq ""} {
           error "no late or early arrival of $pin from $clock $edge $rf at $load fF"
         }
@@ -134,4 +165,67 @@ proc write_early_view {lib_file early_file arrivals margin} {
   close $channel
   puts "$early_file: $tables clock-to-output tables lowered"
   return $lowered
+}
+
+# Raise each clock-to-output table of the model, point by point, by the block's late arrival with the
+# slice views' derates (derated) less its late arrival as the model was formed (arrivals), where
+# that is later. write_timing_model leaves every derate out, and a chip puts its own block-wide
+# derate on the model, but not the views' larger one. Returns the most that a table was raised, in ps.
+proc raise_late_view {lib_file arrivals derated} {
+  set channel [open $lib_file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set out {}
+  set most 0.0
+  set pin ""
+  set edge ""
+  set table ""
+  set index {}
+  set tables 0
+  foreach line $lines {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+    } elseif {[regexp {^\s*timing\s*\(\s*\)} $line]} {
+      set related ""
+      set edge ""
+    } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type\s*:\s*"?(rising|falling)_edge"?\s*;} $line -> kind]} {
+      set edge [expr {$kind eq "rising" ? "^" : "v"}]
+    } elseif {$edge ne "" && [regexp {^\s*cell_(rise|fall)\s*\(} $line -> rf]} {
+      set table $rf
+    } elseif {$edge ne "" && [regexp {^\s*(rise|fall)_transition\s*\(} $line]} {
+      set table ""
+    } elseif {$table ne "" && [regexp {^\s*index_1\s*\(\s*"([^"]+)"} $line -> values]} {
+      set index [split [string map {" " ""} $values] ,]
+    } elseif {$table ne "" && [regexp {^(\s*values\s*\(\s*")([^"]+)("\s*\)\s*;.*)$} $line -> head values tail]} {
+      set values [split [string map {" " ""} $values] ,]
+      set clock ""
+      foreach candidate [all_clocks] {
+        if {$related in [lmap source [get_property $candidate sources] {get_full_name $source}]} {
+          set clock [get_full_name $candidate]
+        }
+      }
+      set new {}
+      foreach value $values load $index {
+        set key [list $pin $clock $edge $table [expr {double($load)}]]
+        if {![dict exists $arrivals {*}$key] || ![dict exists $derated {*}$key]} {
+          error "no late arrival of $pin from $clock $edge $table at $load fF"
+        }
+        set rise [expr {max(0.0, [lindex [dict get $derated {*}$key] 0] - [lindex [dict get $arrivals {*}$key] 0])}]
+        set most [expr {max($most, $rise)}]
+        lappend new [format %.5f [expr {$value + $rise}]]
+      }
+      set line "$head[join $new ,]$tail"
+      incr tables
+      set table ""
+    }
+    lappend out $line
+  }
+  if {$tables == 0} {
+    error "$lib_file has no clock-to-output table"
+  }
+  set channel [open $lib_file w]
+  puts -nonewline $channel [join $out \n]
+  close $channel
+  puts "$lib_file: $tables clock-to-output tables raised by up to [format %.2f $most] ps for the slice views' derates"
+  return $most
 }

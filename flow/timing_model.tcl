@@ -55,9 +55,10 @@ proc derated_input_checks {} {
 }
 
 # Rewrite the model's scalar setup and hold values of each input pin with the derated checks, and give
-# every input pin but the clocks its max_transition. Returns {port {side {rf {model derated}}}} for the
-# values that changed.
-proc set_model_checks {lib_file checks slew clock_pins} {
+# every input pin but the clocks its max_transition, and each clock named in clock_slews the edge
+# that the model was formed with. Returns {port {side {rf {model derated}}}} for the values that
+# changed.
+proc set_model_checks {lib_file checks slew clock_pins {clock_slews {}}} {
   set channel [open $lib_file]
   set lines [split [read $channel] \n]
   close $channel
@@ -89,9 +90,13 @@ proc set_model_checks {lib_file checks slew clock_pins} {
       set constraint ""
     }
     lappend out $line
-    if {$pin ne "" && $pin ni $clock_pins && [regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent]} {
-      lappend out "${indent}max_transition : $slew ;"
-      incr limited
+    if {$pin ne "" && [regexp {^(\s*)direction\s*:\s*input\s*;} $line -> indent]} {
+      if {$pin ni $clock_pins} {
+        lappend out "${indent}max_transition : $slew ;"
+        incr limited
+      } elseif {[dict exists $clock_slews $pin]} {
+        lappend out "${indent}max_transition : [dict get $clock_slews $pin] ;"
+      }
     }
   }
   if {$limited == 0 || $read_values == 0} {

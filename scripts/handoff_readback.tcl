@@ -687,6 +687,17 @@ foreach corner $corners {
     judge [expr {$slow <= $limit}] [format "%s Liberty: max_transition %.1f ps on the data inputs, slowest driver edge %.1f ps (%s)" \
                                       $corner $limit $slow $slow_port]
   }
+  # and each clock pin the edge that the block's own driver gives it
+  foreach {clock figures} [dict remove $edges data] {
+    set edge [lindex $figures 0]
+    if {![dict exists $max_transitions $corner $clock]} {
+      judge 0 "$corner Liberty: clock $clock has no max_transition"
+    } else {
+      set allowed [dict get $max_transitions $corner $clock]
+      judge [expr {$edge <= $allowed}] [format "%s Liberty: max_transition %.1f ps on %s, its driver's edge %.1f ps" \
+                                         $corner $allowed $clock $edge]
+    }
+  }
 
   puts "timing the Liberty at $corner in the wrapper, setup on the normal view and hold on the early view"
   set model_slack {}
