@@ -260,11 +260,17 @@ commit ee516bd's flow; ``runs/clock-wire-shapes.sortie_pcl.csv``) agrees with th
      - 65, 4.0
 
 ``core_clk``'s nets hold 995 shapes (1,079.7 um) and ``fabric_clk``'s 72 (93.5 um). The trunk from
-the south pin to the die center, ``clock_trunk_root_clock``, alone has 29 shapes and 225.2 um on M4
-and M5: the detailed router took long parts of it below M6. The rest spreads over the tree's
-branch and last-level nets in the spine, each with tens of um. The top has the slice's causes
-(no clock layer range of the detailed router's own) on a larger scale, and the fix proposed above
-was not tried at either level.
+the south pin to the die center, ``clock_trunk_root_clock``, alone has 29 shapes and 225.2 um, most
+of it on M3 (139.9 um in one run beside the west edge of an action SRAM) and M4 (42.8 um). Traced
+after the table was made: the global route laid it there, since its guides in run 4's global route
+database hold 150 um of M3, 43 of M4 and 32 of M5 against 34 of M6 and 14 of M7, while the other
+trunk nets' guides lie on M6 and M7. The net ran 225 um because the tree builder had moved the
+center buffer 77 um west to the middle of the spine's sinks; with the center kept (E9 in
+``runs/make-signoff.rst``) the net runs straight north, and its guides still hold 128 um of M3.
+Why the global router leaves the clock layer range for this one net was not found. The rest spreads
+over the tree's branch and last-level nets in the spine, each with tens of um. The top has the
+slice's causes (no clock layer range of the detailed router's own) on a larger scale, and the fix
+proposed above was not tried at either level.
 
 Not checked
 -----------

@@ -458,3 +458,59 @@ whose pin edge in the views (22 ps at SS) was taken from ``core_clk``'s without 
 the model sees each port as one lumped load. These residuals were not traced further. The core
 outputs' hold, which was 20 to 30 ps optimistic before the early views, now reads pessimistic
 (``scan_out`` -7.97 ps at SS, -5.62 at FF).
+
+Run 4's routed top, views after the residuals were traced
+----------------------------------------------------------
+
+The read-back prints the edges that the block's own constraints give its clock pins on the routed
+top: ``core_clk`` 20.0 ps at SS and 10.2 ps at FF, ``fabric_clk`` 59.1 ps and 27.4 ps. The views had
+been formed with 22 and 10 ps for both clocks, so the AHB-Lite groups, on ``fabric_clk``, read up to
+3.0 ps better on the model. The views are now formed with 22 and 62 ps at SS and 11 and 29 ps at FF,
+and each clock pin carries its edge as ``max_transition``, which the read-back compares with the
+driver's edge; on run 4's earlier views, which have none, that item fails at both corners.
+
+The top's constraints now give the slice views' arcs derates of their own (0.84 early, 1.075 late,
+``runs/make-signoff.rst``). ``write_timing_model`` sets every derate aside, and a chip puts only its
+own block-wide derate on the block's model, so both views now take the slice views' derates
+relative to the block-wide ones: each clock-to-output table of the normal view is raised where the
+late arrival with them is later (330 tables, by up to 8.4 ps at SS and 5.5 ps at FF, on the outputs
+fed from the slices), and the early view is lowered from the normal view by the late arrival less
+the early arrival with them. Without this, with the new constraints, ``scan_out`` read 8.6 ps
+(setup) and 29.9 ps (hold) better on the model at SS.
+
+The two sessions had written one view SDC between them; run side by side, the slow view was once
+formed from the fast view's edges, its core outputs 2.8 ps early. Each view now writes its own, in
+the hand-off and in the slice views alike. ``make handoff`` in ``scripts/make_signoff.sh`` runs the
+views one after another, so run 4's views were not touched by this.
+
+Read back on run 4's routed top (views written from run 4's databases in a scratch copy, with
+4ca04cc's flow and the derated constraints, one session at a time):
+
+.. list-table:: Model less block by port group, run 4's top, present views (ps; above 1 ps the model is optimistic)
+   :header-rows: 1
+
+   * - Corner
+     - Check
+     - Groups
+     - Range
+   * - SS
+     - setup
+     - 22
+     - -7.38 to +1.45
+   * - SS
+     - hold (early view)
+     - 21
+     - -9.41 to -0.44
+   * - FF
+     - setup
+     - 22
+     - -3.77 to +2.41
+   * - FF
+     - hold (early view)
+     - 21
+     - -7.31 to +0.42
+
+Every structural item and both clock edges pass. Two groups fail: ``key_ready`` setup, +1.45 ps at
+SS and +2.41 ps at FF, which was +1.45 and +2.58 before. The port's own wire, which the model lumps
+into one load, is the likely cause; it was not traced. These views are not those of a clean run:
+run 5 was cloned before the change.

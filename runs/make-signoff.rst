@@ -544,3 +544,144 @@ clock-to-output arc from the late analysis alone. The sign-off reads one Liberty
 slice, so the views cannot carry an early arc beside the late one as the hand-off's early views
 do. In shift mode the comparison itself is at fault: it should apply the mode's case analysis to
 the slice pins before it compares.
+
+After run 4: views, shift mode and clock trees
+----------------------------------------------
+
+Work on run 4's databases and in scratch copies beside run 5, each judged as its row says.
+
+**Slice views against flat timing.** Each slice view has one table an arc, formed by
+``write_timing_model`` from the late analysis with no derates, and the sign-off reads one view a
+corner for the slice, so the same clock-to-output served hold. The top's constraints now derate the
+views' arcs (0.84 early, 1.075 late) and their input checks (1.05 early) in place of the block-wide
+0.95 and 1.05 (249f2d5). Flat timing on run 4's sign-off runs, by ``scripts/flat_timing.tcl`` with
+the new constraints, then finds no slice port group better on the views than flat in either mode at
+either corner; an early derate of 0.86 still left ``scan_out`` hold 2.7 ps better in shift mode at
+FF. ``signoff run signoff/sortie_pcl.toml --only sdc,slack,exceptions,clocks`` on run 4's top with
+them: all four pass, setup +5.7 ps and hold +2.4 ps as before.
+
+**Shift mode in flat timing.** OpenSTA passes no clock through a clock gate whose test enable is
+held at 1: in shift mode all 1,486 gates of run 4's top had no arrival at their output, so the
+registers behind them were untimed, and the comparison found the response and scan groups only on
+the views. ``scripts/shift_clock_gates.tcl`` holds each gate's ``SE`` at 0 in shift mode, in flat
+timing and on the views alike; a gate that still passes no clock fails the run (seen on run 4's top
+with ``BREAK_GATES``: 1,486 gates). Shift mode at SS now reads setup +677.4 ps and hold +18.3 ps
+(+737.0 and +28.3 with the gated registers untimed), at FF +801.8 and +2.4.
+
+.. list-table:: Flat timing on run 4's sign-off runs with the derated views and the gates open (ps)
+   :header-rows: 1
+
+   * - Run
+     - Setup
+     - Hold
+     - Views against flat
+     - Misses
+   * - func, SS
+     - +5.7
+     - +20.9
+     - none better; outputs 2.8 to 16.5 worse, inputs 2.8 to 30.2 worse
+     - insertion 627.0, skew 128.0
+   * - func, FF
+     - +231.1
+     - +2.4
+     - none better
+     - skew 101.9
+   * - shift, SS
+     - +677.4
+     - +18.3
+     - none better
+     - insertion 627.0, skew 128.0
+   * - shift, FF
+     - +801.8
+     - +2.4
+     - none better (``scan_out`` hold 1.7 worse, the closest)
+     - skew 101.9
+
+**Slice tree, three more attempts.** Each from run 4's clock-tree or placement database in a scratch
+copy, at two threads, judged with ``scripts/clock_tree.tcl`` at SS on the global route's wires,
+which read run 4's tree at 88.9 ps of skew against 92.3 ps extracted (the global route reads the
+arrivals about 40 ps later than extraction, and the skew within 4 ps of it).
+
+.. list-table:: Slice tree experiments after run 4 (ps, SS, the global route's estimates)
+   :header-rows: 1
+
+   * - Change
+     - Skew
+     - Insertion
+     - Outcome
+   * - none (run 4)
+     - 88.9
+     - 346.8
+     - routed, the sign-off's parasitics: 92.3 and 304.8
+   * - E6: the leaves balanced again on the global route's wires at the start of the global route
+       stage, a round at a time with the whole slice routed again after each; a leaf later than the
+       latest leaf with no balance buffer lost buffers, an earlier one gained them
+     - not reached
+     - not reached
+     - stopped in its third round: the first round put in 157 buffers (leaves 283.9 to 344.6 ps),
+       the second took out 44 (319.2 to 356.4 ps), and the third found a leaf that had lost its
+       buffers at 357.6 ps, now the target, and would have put in 223. A leaf behind a long net
+       gains little from losing its buffer, and each whole route moves the leaves by some 20 ps.
+   * - E7: each last-level tree buffer moved to the middle of its loads before the balance (nine
+       moved, 11.4 to 73.5 um; seven had stood in the channel west of the leaf SRAMs, 40 to 70 um
+       from loads east of them)
+     - 159.9
+     - 391.3
+     - worse: the balance on placement estimates read 200.2 to 243.4 ps and added only 21 buffers,
+       and the longer branch nets above the moved buffers came out later on the global route; its
+       detailed route was stopped
+   * - E8: the leaves balanced again on the global route's wires, delay only, up to three rounds
+       with the slice routed whole after each (200, 18 and no buffers: 283.9 to 344.6, 321.5 to
+       363.7, 318.3 to 346.4 ps), then the stage's repairs and whole routes as before
+     - 95.0
+     - 379.2
+     - worse at the end of the stage: the repairs and the stage's own whole routes moved the leaves
+       apart again (late arrival 303.4 to 379.2 ps); setup -16.4 ps, hold -6.5 ps at FF
+
+None was kept. With E4 and E5 after run 4's first look and the routed balance of the fourth pass,
+six attempts have missed the slice's skew target. The cause stands as measured: the tree is
+balanced on placement estimates that take no account of the routes round the SRAMs (M4 cannot
+cross them and the slice has no M6), and every whole global route lays the clock nets anew, which
+moves a leaf by some 20 ps, so that a balance judged on one route does not hold on the next. What is
+left is to route the clock nets once, first, and keep them through the signal routes, which also
+answers the clock wire off its layers; that was not tried.
+
+**Top trunk (E9).** Run 4's flat timing put the slice pins at 349.3 to 357.2 ps at SS: the trunk
+from the south pin reached the center buffer through 110 ps of wire at 332 ps of slew, since the
+tree builder had moved that buffer, the driver of the net it was given, 77 um west and 36 um north
+to the middle of the spine's sinks, and the global route laid the 225 um between on M3 (128 to 150
+um of M3 in its guides, though the clock layers are M6 and M7). The balance of the spine against
+the slices also went back and forth (spine 392.7 ps against slices 485.1 at SS, then 498.3 against
+483.1, 495.7 against 510.7 and 520.4 against 510.7), so that both were delayed, the slices by 25 ps.
+The spine's sinks now hang on a buffer of their own at the center, which the builder may move, and
+the balance delays only the side that was early at its first round (7c21842). From run 4's
+placement, clock tree and global route in a scratch copy:
+
+.. list-table:: Top trunk, E9 against run 4 (ps, SS)
+   :header-rows: 1
+
+   * - Figure
+     - Run 4
+     - E9
+   * - slice pins, clock tree stage (placement estimates)
+     - 295.3 to 299.9
+     - 203.4 to 205.3
+   * - spine and slice registers, mean, clock tree stage
+     - 519.1 and 510.3
+     - 416.3 and 417.0
+   * - slice pins, late, global route's estimates
+     - 429.0 to 434.7
+     - 293.4 to 296.6
+   * - block insertion, global route's estimates (flat 627.0 for run 4, routed)
+     - 739.5
+     - 601.5
+   * - skew across the block, global route's estimates
+     - 132.1
+     - 134.1
+   * - setup at SS and hold at FF, end of global route
+     - -8.4 and -1.0
+     - -3.7 and +4.5
+
+The root net still takes M3 in the global route (128 um), so the trunk is still off its layers; the
+block's skew is held by the slice's own 92.3 ps. E9 was not routed further, since the top's detailed
+route would have taken the cores of run 5.

@@ -561,3 +561,39 @@ record; the slice's floorplan runs share ``slice-floorplan``.
      - 0
      - 0 (routing)
      - 6089.8
+   * - ``make-signoff``, E6, slice
+     - slice
+     - global route stage, stopped in its third balance round (diverging)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``make-signoff``, E7, slice
+     - slice
+     - global route stage; skew 159.9 ps and insertion 391.3 ps at SS on its estimates (run 4: 88.9 and 346.8)
+     - +3.5
+     - 0
+     - +10.2
+     - 0
+     -
+     -
+   * - ``make-signoff``, E8, slice
+     - slice
+     - global route stage; skew 95.0 ps and insertion 379.2 ps at SS on its estimates
+     - -16.4
+     - -40.7
+     - -6.5
+     - 0
+     -
+     -
+   * - ``make-signoff``, E9, top
+     - top
+     - global route stage on run 4's placement; block insertion 601.5 ps at SS on its estimates (run 4: 739.5)
+     - -3.7
+     - -24.0
+     - +4.5
+     - 0
+     -
+     -
