@@ -146,7 +146,14 @@ and each flow run's outcome is given in its record in ``runs/``.
        its sign-off's parasitics: 304.8 ps of insertion and 92.3 ps of skew at SS (78.3 ps at FF),
        over 80 (listed). The same tree read 62.1 ps on the clock-tree stage's placement estimates
        and 88.9 ps on the global route's: the registers behind some clock gates arrive up to 50 ps
-       later once routed than the clock-tree stage estimated, others 2 to 5 ps later.
+       later once routed than the clock-tree stage estimated, others 2 to 5 ps later. Clean run 5
+       rebuilt the same slice byte for byte (``runs/make-signoff.rst``). Three more attempts on the
+       slice's tree, E6 to E8, each judged at global route, missed (95.0 to 159.9 ps against 88.9):
+       every whole global route lays the clock nets anew and moves a leaf by some 20 ps, so a balance
+       judged on one route does not hold on the next (six attempts in all, listed). At the top, E9
+       keeps the trunk's center at the die center, where the tree builder had moved it 77 um west:
+       the slice pins arrive 136 ps earlier at global route and the block's insertion reads 601.5 ps
+       against 739.5 ps there (kept in the flow, not yet in a clean run).
    * - B5
      - low
      - Fed over its whole M5 straps, the slice's drop analysis leaves out the drop along a strap
