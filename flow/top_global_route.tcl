@@ -48,8 +48,11 @@ report_corner_slack
 
 # A second round on the new routes, with hold repaired too with a margin, since a hold repair on
 # the routed top means routing it again from the start, which took 3 h 40 min in the first pass.
-# The margin is 10 ps: with 5 the fourth pass left +5.3 ps at FF here and -1.2 ps on four scan
-# inputs once routed and extracted. The round ends in a whole route, as the first does: the
+# The margin is 25 ps: with 5 the fourth pass left +5.3 ps at FF here and -1.2 ps on four scan
+# inputs once routed and extracted, and with 10 the whole route below and the detailed route took
+# hold from +10 to -1.0 and -7.3 ps in run 4 and to -2.7 and -7.2 ps in clean run 5, where the
+# flavour stage left -5.5 ps on scan inputs of the update engine. Not yet tried with 25. The round
+# ends in a whole route, as the first does: the
 # incremental route that it had stopped in clean run 4 in its setup repair on a wrapped edge usage
 # (GRT-0228, usage 65535 against 3300), this OpenROAD's fault in restoring routes during
 # repair_timing.
@@ -58,7 +61,7 @@ repair_design {*}$drv_margins
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 25 -repair_tns 100
 set_dont_use $dont_use_cells
 detailed_placement
 check_placement -verbose
