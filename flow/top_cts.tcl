@@ -62,6 +62,10 @@ set trunk_buffer BUFx12f_ASAP7_75t_L
 
 set spine_sinks [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 set trunk_net [add_clock_buffer clock_trunk_root $trunk_buffer $pin_x 4.0 $port_net]
+# A repeater halfway: the global route lays this net on M3 whatever the clock layers (runs/
+# clock-wire-shapes.rst), and in clean run 5 its 225 um gave the center buffer's input 336 ps of
+# slew at SS in the sign-off (limit 320).
+set trunk_net [add_clock_buffer clock_trunk_middle $trunk_buffer $pin_x [expr {(4.0 + $center_y) / 2.0}] $trunk_net]
 set center_net [add_clock_buffer clock_trunk_center $trunk_buffer $center_x $center_y $trunk_net]
 # The spine's sinks hang on a buffer of their own at the center. The tree builder moves the driver
 # of the net that it is given to the middle of that net's sinks: in run 4 it took the center buffer,

@@ -68,6 +68,23 @@ check_placement -verbose
 global_route -congestion_report_file $report -critical_nets_percentage 10
 estimate_parasitics -global_routing
 
+# The whole route after the repairs lays the nets anew, and clean run 5 ended this stage with 16
+# pins over the slew limit on the new routes (405.6 ps at most at SS, against 320), which its
+# sign-off found again on the routed top. Repair the design rules on the final routes and route
+# whole again, up to twice, while any is over.
+for {set round 0} {$round < 2} {incr round} {
+  set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "design rule violations on the final routes: $violations"
+  if {$violations == 0} break
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design {*}$drv_margins
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  detailed_placement
+  check_placement -verbose
+  global_route -congestion_report_file $report -critical_nets_percentage 10
+  estimate_parasitics -global_routing
+}
+
 # report
 report_corner_slack
 report_clock_skew
