@@ -7,10 +7,10 @@ holds four copies of the slice ``pcl_slice`` and a spine between them, with 45 S
 standard cells in all (``make cell-mix``, fifth pass, ``runs/sortie_pcl_route.rst``). What the ports
 do and the register map are given in the interface guide, and the design in the specification.
 
-Both levels gave SIGNOFF PASS in the fifth pass, but the block is not signed off. The project's own
-checks still miss in the places listed under `Open items`_, and the clean ``make signoff`` run has
-not yet completed. The figures in this guide are those of the fifth pass, each with the record in
-``runs/`` that gives it, until the clean run's record (``runs/make-signoff.rst``) gives its own.
+The block is not signed off. Clean ``make signoff`` run 5 (``runs/make-signoff.rst``) signed the
+slice off; the top's verdict, and the project's own checks that still miss, are listed under
+`Open items`_. Figures name the run that gave them: run 5 where it measured them, earlier passes
+where the guide has no newer figure.
 
 The kit's SRAM views exist only at the typical corner, and the block reads them at SS and FF with a
 10% derate. Every timing figure whose path starts or ends at an SRAM is therefore an estimate, and
@@ -34,7 +34,9 @@ Hand-off views
        left open and each pin cleared by one pitch
    * - ``sortie_pcl_slow.lib``, ``sortie_pcl_fast.lib``
      - timing model at SS and at FF, formed on the routed block with its extracted wires; read each
-       with ``read_liberty -max`` for setup
+       with ``read_liberty -max`` for setup. Each input carries the slowest edge that the model was
+       formed with as ``max_transition``: 50 ps (SS) and 25 ps (FF) on data, 22 and 11 ps on
+       ``core_clk``, 62 and 29 ps on ``fabric_clk`` (views of 4ca04cc and later)
    * - ``sortie_pcl_slow_early.lib``, ``sortie_pcl_fast_early.lib``
      - the same models with clock-to-output lowered to the block's early arrival; read each with
        ``read_liberty -min`` beside its normal view, so that hold at your registers is not
@@ -344,9 +346,11 @@ recorded. The nearest figures are the clock tree stage's estimates above (about 
 pass, ``runs/sortie_pcl_signoff.rst``). The hand-off timing model carries the block's own insertion
 in its arcs, and a chip timing run with it needs no figure from this table.
 
-``fabric_clk`` was last measured in the third pass, with 199.4 ps of insertion and 50.1 ps of skew at
-SS (``runs/sortie_pcl_signoff.rst``). The top's tree has been built again twice since, and its
-``fabric_clk`` insertion and skew have not been measured at FF or on a later pass.
+Clean run 5's routed top (``runs/make-signoff.rst``), flat timing with the sign-off's parasitics:
+``core_clk`` insertion 631.5 ps at SS and 454.0 ps at FF, skew across the block 127.3 ps and 103.1
+ps, slice pins within 7.9 ps; ``fabric_clk`` insertion 182.3 ps and 105.8 ps, skew 46.8 ps and 26.6
+ps. The table above is the fifth pass's; run 5's slice tree spans 197.9 to 304.8 ps behind its pin
+at SS (skew 92.3 ps).
 
 Port budgets
 ------------
@@ -555,7 +559,7 @@ of the top (``runs/sortie_pcl_route.rst``).
 Open items
 ----------
 
-The first four rows stand in ``signoff/pending``. The others are open for the hand-off.
+Each row stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -563,36 +567,27 @@ The first four rows stand in ``signoff/pending``. The others are open for the ha
    * - Item
      - Figure
      - Run
-   * - flat timing across both levels, ``func`` at SS (estimate)
-     - setup -35.2 ps, TNS -2,829.1 ps, on the update engine's write data into slice SRAMs
-       (``data_lower[156]`` through ``u_slice1/upd_data[156]``). The slice's views and the constraints
-       have changed since, with derated checks in the views and two cycles for setup on ``upd_data``
-       bits 32 to 383, and the clean run will give the outcome.
-     - fifth pass, ``runs/sortie_pcl_signoff.rst``
-   * - ``core_clk`` skew across the block, limit 100 ps
-     - 125.5 ps at SS and 110.8 ps at FF on the flow's extraction, 111.1 ps and 98.2 ps in flat timing
-     - fifth pass, ``runs/sortie_pcl_route.rst``
-   * - ``core_clk`` insertion and skew across the block, limits 595 ps and 100 ps (run 4)
-     - flat timing with the sign-off's parasitics: insertion 627.0 ps and skew 128.0 ps at SS,
-       450.1 ps and 101.9 ps at FF
-     - run 4 resumed, ``runs/make-signoff.rst``
+   * - the top's sign-off
+     - SIGNOFF FAIL, 28 passed; failed: slack (hold -5.5 ps at FF in func and shift, 3 endpoints) and electrical (16 pins over the slew limit at SS, the trunk's center buffer input at 334-336 ps at every corner)
+     - clean run 5, ``runs/make-signoff.rst``
+   * - hold at FF, limit 0 ps
+     - -5.5 ps (TNS -7.1 ps) on scan inputs of the update engine, in the flow and in flat timing;
+       the flow now repairs hold with a 25 ps margin at the top's global route, not yet built
+     - clean run 5
+   * - ``core_clk`` insertion and skew across the block, limits 595 ps and 100 ps
+     - flat timing: insertion 631.5 ps and skew 127.3 ps at SS, 454.0 ps and 103.1 ps at FF; a
+       change to the top's trunk (E9) read 136 ps earlier slice pins at global route, not yet built
+     - clean run 5
    * - ``core_clk`` skew in a slice, limit 80 ps
-     - 92.3 ps at SS, 78.3 ps at FF
-     - clean run 4, ``runs/make-signoff.rst``
+     - 92.3 ps at SS, 78.3 ps at FF, after six attempts
+     - clean run 5
    * - clock wire off its layers, limit zero shapes
-     - top 1,262 shapes (1,035.6 um) off M6 and M7 (fifth pass), slice 151 shapes (96.3 um) off M4
-       and M5 (clean run 4). The reserved M7 tracks at the top and the padding at both levels are
-       clean.
-     - ``runs/sortie_pcl_route.rst``, ``runs/make-signoff.rst``
-   * - clean ``make signoff``
-     - not completed. Run 4 signed the slice off and stopped in the top's global route stage on
-       GRT-0228, with setup at -48.6 ps there; the top has not been routed on the present flow.
-     - ``runs/make-signoff.rst``
+     - top 1,059 shapes (1,143.3 um) off M6 and M7, slice 151 shapes (96.3 um) off M4 and M5; the
+       reserved M7 tracks at the top and the padding at both levels are clean
+     - clean run 5, ``runs/clock-wire-shapes.rst``
    * - read-back of the hand-off views
-     - on run 4's routed top the LEF, all four Liberty views and the stream labels pass, with all
-       1,912 reserved M7 tracks open; the timing model reads 1.5 to 3.0 ps optimistic on the AHB-Lite
-       ports and ``key_ready`` (limit 1 ps), so allow 3 ps on those ports
-     - run 4 resumed, ``runs/handoff.rst``
-   * - ``fabric_clk`` insertion and skew, mean ``core_clk`` arrival of the routed top
-     - not measured since the third pass, and not recorded, as the Clocks section says
-     -
+     - on run 4's routed top with the present views: LEF, Liberty, clock edges and stream labels
+       pass; ``key_ready`` setup reads 1.45 ps (SS) and 2.41 ps (FF) better on the model than on
+       the block, so allow 3 ps on that port. Run 5's views were written by the older flow and not
+       read back
+     - ``runs/handoff.rst``

@@ -545,6 +545,175 @@ slice, so the views cannot carry an early arc beside the late one as the hand-of
 do. In shift mode the comparison itself is at fault: it should apply the mode's case analysis to
 the slice pins before it compares.
 
+Run 5
+-----
+
+A fresh clone of commit b029e99 with an empty build folder and the locked limits beside it, started
+at 02:26 with ``make signoff`` (an empty HOME, the machine's tools), at the pinned counts of the
+phase table above. It holds every change of run 4 and its resumed top: the whole route in the top's
+second global route round, the slice views with the output load counted once, the flavour stage's
+hold step, a tie cell for each load of the top's constant nets (``repair_tie_fanout``) and the
+top's renewed record rows.
+
+.. list-table:: Run 5 phases
+   :header-rows: 1
+
+   * - Phase
+     - Start
+     - Minutes
+   * - 1: synthesis, the slice to its routed database and views, the top placed
+     - 02:26
+     - 91
+   * - 2: the slice's sign-off beside the top's clock tree, global and detailed route, flavour stage
+       and stream
+     - 03:57
+     - 138
+   * - 3: the top's sign-off beside the hand-off views and the checks on the databases
+     - 06:15
+     - 82
+   * - 4: flat timing and IR share on both sign-off runs
+     - 07:37
+     - not finished when this was written
+
+Phase 1 took 91 minutes against run 4's 83; the scratch experiments below ran beside it on up to
+four threads (next section). Stage times (wall clock, peak memory) are in the run's ``build/stage_times.txt``;
+the longest were the slice's detailed route (32.3 min, 11.3 GB), its routed-database stage (36.3
+min, 12.7 GB), the top's global route (46.2 min, 3.0 GB), its detailed route (72.7 min, 24.7 GB)
+and the slice's sign-off (29.3 min, 6.1 GB).
+
+**Slice.** Every slice database came out byte for byte as run 4's (``final.odb`` has the same
+checksum), as its inputs are the same. Its sign-off in phase 2 (``-j 3``)::
+
+  PASS  record       21 of 21 items passed
+  SIGNOFF PASS pcl_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +8.2 ps at SS, hold +4.4 ps at FF, 51.5 mW, and ``lock`` passing: the slice is signed off
+from a clean clone.
+
+**Top build.**
+
+.. list-table:: Top, run 5 (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold at FF
+   * - placement on the clock-tree views (ideal clocks); five tie cells where run 4 had one
+     - +2.6
+     - -11.1
+   * - clock tree, placement estimates
+     - +1.2
+     - +6.4
+   * - global route: first round, whole route
+     - -3.8
+     - -5.5
+   * - second round, hold repaired with a 10 ps margin, whole route; no overflow
+     - -8.5
+     - -2.7
+   * - detailed route (no marker), extracted
+     - -29.1
+     - -7.2
+   * - flavour stage (24 swaps: 17 for setup in step 1, 3 cells made SL in step 1b, 4 cells made
+       slower for hold in step 3)
+     - +5.1
+     - -5.5
+
+The flavour stage left hold at -5.5 ps at FF on the update engine's scan inputs
+(``u_update_engine.g_slice[0].g_subtable[1].rows[20]`` SI, and two more under 0), which it mends
+only by slower flavours on the data path; a hold buffer would mean routing the top again. The top's
+second global route round now repairs hold with a 25 ps margin, since the whole route and the
+detailed route took 17 ps from the repaired hold in this run (43aaf69, not yet built).
+
+The checks on the databases ran beside the top's sign-off (``make checks-db``, one thread):
+
+.. list-table:: Project checks on run 5's databases
+   :header-rows: 1
+
+   * - Check
+     - Outcome
+   * - manufacturability, slice
+     - FAIL: 151 clock wire shapes off M4 and M5 (96.3 um); padding clean
+   * - manufacturability, top
+     - FAIL: 1,059 clock wire shapes off M6 and M7 (1,143.3 um); reserved M7 tracks and padding
+       clean
+   * - cell mix
+     - pass: SLVT 2.1% of the slice's 15,437 cells, 5.1% of the top's 40,543, 3.3% of the block's
+       102,291
+   * - clock tree, slice, clock-tree database
+     - pass: skew 62.1 ps and insertion 265.6 ps at SS, 59.4 ps and 175.1 ps at FF (placement
+       estimates)
+   * - clock tree, slice, final database
+     - FAIL at SS: skew 92.3 ps, insertion 304.8 ps; pass at FF: 78.3 ps, 203.1 ps
+   * - clock tree, top, clock-tree database
+     - FAIL: skew across the block 135.2 ps and insertion 622.9 ps at SS, 108.8 ps and 424.6 ps at
+       FF (placement estimates, with the slice views' latency)
+   * - clock tree, top, final database (the flow's extraction)
+     - FAIL: skew across the block 135.7 ps and insertion 666.5 ps at SS, 104.6 ps and 466.9 ps at
+       FF; slice pins within 7.9 ps (pass); ``fabric_clk`` 182.3 ps and 46.8 ps at SS (pass)
+   * - scan shift on the final netlists
+     - pass: 44 chains (8 of the slice, 36 of the top)
+   * - four-state
+     - pass
+
+Flat timing with the committed scripts and constraints of 43aaf69 (the slice views' own derates,
+clock gates open in shift mode) on run 5's sign-off runs, run in a scratch copy beside phase 3;
+phase 4 of the run itself ran its clone's older scripts:
+
+.. list-table:: Flat timing on run 5's sign-off runs (ps)
+   :header-rows: 1
+
+   * - Run
+     - Setup
+     - Hold
+     - Clock
+     - Views against flat
+   * - func, SS
+     - +7.1
+     - +11.9
+     - insertion 631.5, skew 127.3 (limits 595, 100)
+     - none better; inputs 3.9 to 27.3 worse, outputs 2.6 to 18.2 worse
+   * - func, FF
+     - +251.4
+     - -5.5 (TNS -7.1)
+     - insertion 454.0, skew 103.1
+     - none better
+   * - shift, SS
+     - +678.2
+     - +11.9
+     - as func
+     - none better
+   * - shift, FF
+     - +798.8
+     - -5.5 (TNS -7.1)
+     - as func
+     - none better
+
+The hold miss is the flavour stage's -5.5 ps above, on the update engine's scan inputs. The views
+are no longer optimistic anywhere; their cost is pessimism on the response groups' setup (13.2 to
+16.5 ps at SS): on run 5's top, built before the derates, ``rsp_priority`` reads -2.0 ps on the
+views against +14.6 ps flat, which the next build's repair must win back.
+
+The top's sign-off (phase 3, ``-j 13``, 81 minutes)::
+
+  FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 16 pins over; worst _34530_/B2 0.4279 ns (at most 0.32), _35765_/A 0.4269 ns (at most 0.32)
+        fail slew/func/FF: 1 pins over; worst clock_trunk_center/A 0.3348 ns (at most 0.32)
+  FAIL  slack        34 of 36 items passed
+        fail hold/func/FF: -0.005462 ns (at least 0), u_update_engine.g_slice[2].g_subtable[0].rows[20]$_DFF_P_/QN to u_update_engine.g_slice[0].g_subtable[1].rows[20]$_DFF_P_/SI; 3 of 15868 endpoints miss, by 0.00713 ns in all
+  PASS  levels       1 of 1 items passed
+  PASS  record       22 of 22 items passed
+  SIGNOFF FAIL sortie_pcl (not signed off): 28 passed; failed: slack, electrical; not applicable:
+  frozen, antenna, rebuilt, faults
+
+Setup +5.1 ps at SS, power 249.0 mW, IR 1.472%; drc, lvs, routing, ir, lock, levels and record
+pass. Both misses were already in the flow's own reports at the end of the top's global route
+(16 slew pins at up to 405.6 ps, the center buffer's input at 471.1 ps, hold -2.7 ps): the stage's
+last whole route lays the nets anew after its repairs. The flow now repairs design rules on the
+final routes (a5a9e67), repairs hold with a 25 ps margin (43aaf69) and puts a repeater halfway
+along the trunk (a5a9e67); none of these has been built. Phase 4 (flat timing and IR share with
+the clone's older scripts) had not finished when this record was written; the flat timing above,
+with the committed scripts, stands in for it.
+
 After run 4: views, shift mode and clock trees
 ----------------------------------------------
 

@@ -597,3 +597,30 @@ record; the slice's floorplan runs share ``slice-floorplan``.
      - 0
      -
      -
+   * - ``make-signoff``, run 5, slice sign-off
+     - slice
+     - sign-off, clean clone of b029e99: SIGNOFF PASS, 29 passed (the same databases as run 4's)
+     - +8.2
+     - 0
+     - +4.4
+     - 0
+     - 0 (routing)
+     - 1948.3
+   * - ``make-signoff``, run 5, top
+     - top
+     - routed, flavour stage; no router marker
+     - +5.1
+     - 0
+     - -5.5
+     - 0
+     - 0 (routing)
+     - 6070.5
+   * - ``make-signoff``, run 5, top sign-off
+     - top
+     - sign-off: SIGNOFF FAIL (slack, electrical), 28 passed
+     - +5.1
+     - 0
+     - -5.5
+     - 0
+     - 0 (routing)
+     - 6070.5

@@ -9,21 +9,19 @@ at the SS corner (0.63 V, 100 C) with 45 SRAM macros.
 
 ![Routed top level, M6 and M7: four slices in the quadrants, the spine between them](runs/sortie_pcl_routed.png)
 
-The block is not signed off. Clean `make signoff` run 4 (a fresh clone of commit 4c030f5,
-`runs/make-signoff.rst`) brought the slice to SIGNOFF PASS, every applicable check passing (28,
-with the locked limits, its figures recorded in `runs/signoff.csv`), and stopped in the top's
-global route on a fault of this OpenROAD's incremental router (GRT-0228). With that stage and the
-slice views fixed, the top was built on in the same clone (run 4 resumed, flow of commit ee516bd):
-routed with no marker, its sign-off passed slack (setup +5.7 ps at SS, hold +2.4 ps at FF), drc,
-lvs, routing, power and ir, and failed on electrical (a tie net to four slice pins at 1.02 ns of
-slew, fixed in the flow since but not rebuilt), levels and record. Flat timing across both levels
-meets setup and hold in both modes. The figures below come from run 4 and its resumed top unless a
-row names the fifth pass.
+The block is not signed off. Clean `make signoff` run 5 (a fresh clone of commit b029e99 with an
+empty build folder, `runs/make-signoff.rst`) signed the slice off: SIGNOFF PASS, every applicable
+check passing (29, the locked limits and the recorded figures among them; setup +8.2 ps at SS, hold
++4.4 ps at FF). The top routed with no marker; its sign-off gave SIGNOFF FAIL, 28 passed, failing slack (hold -5.5 ps at FF on three update-engine scan inputs) and electrical (16 pins over the slew limit at SS); setup +5.1 ps, drc, lvs, ir, power (249.0 mW), levels and record pass. The figures below come from run 5 unless a row names another run.
 
-Still open, in `signoff/pending`: a clean run that passes both levels, clock insertion (627.0 ps,
-limit 595) and skew across the block (128.0 ps, limit 100) and in the slice (92.3 ps, limit 80),
-clock wire off its layers at both levels (151 shapes in the slice, 1,067 at the top), the slice
-views' optimism on output hold (up to 28 ps against flat timing), and release 1.0.
+Still open, in `signoff/pending`: the top's hold at FF (-5.5 ps on update-engine scan inputs) and
+design rules (16 pins over the slew limit at SS), clock insertion (631.5 ps, limit 595) and skew
+across the block (127.3 ps, limit 100) and in the slice (92.3 ps, limit 80), clock wire off its
+layers at both levels (151 shapes in the slice, 1,059 at the top), one port group of the hand-off
+timing model (`key_ready` setup, 1.45 ps at SS), and release 1.0. The flow changes made beside and
+after run 5 (the top's trunk and hold margin, design rules on the top's final routes, the slice
+views' derates, the hand-off clock edges; `runs/make-signoff.rst`) have not been through a clean
+run.
 
 RTL freeze: the RTL is frozen at commit 11bd9a1. A later RTL change needs a reason from a report, a
 review or a failing test, and is recorded in `runs/rtl-freeze.rst`; two such changes, to simulation-only
@@ -37,17 +35,17 @@ SRAM is an estimate.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C | 943 ps | slice, sign-off: setup +8.2 ps (SS), hold +4.4 ps (FF), pass; top, sign-off on the slice views: setup +5.7 ps (SS), hold +2.4 ps (FF), pass; flat across both levels: setup +5.7 ps (SS), hold +2.4 ps (FF), pass | `runs/make-signoff.rst` (run 4, top resumed) |
+| Core clock at SS, 0.63 V, 100 C | 943 ps | slice, sign-off: setup +8.2 ps (SS), hold +4.4 ps (FF), pass; top, sign-off on the slice views: setup +5.1 ps (SS), hold -5.5 ps (FF), miss; flat across both levels: setup +7.1 ps (SS), hold -5.5 ps (FF), miss | `runs/make-signoff.rst` (run 5) |
 | Lookup rate | at least 1,060 M/s | 1,060.4 M/s | `signoff --only bench`, `+test=workload` |
 | Key to result | at most 14 cycles | 11 cycles | same |
-| Cells as placed | about 94,000 | 102,376 standard cells in the routed block (40,628 at the top, 15,437 in each slice), fillers and taps aside; 58,930 at synthesis (23,042 at the top, 8,972 in each slice) | `make cell-mix`, sign-off figures, run 4 |
+| Cells as placed | about 94,000 | 102,291 standard cells in the routed block (40,543 at the top, 15,437 in each slice), fillers and taps aside; 58,930 at synthesis (23,042 at the top, 8,972 in each slice) | `make cell-mix`, sign-off figures, run 5 |
 | SRAM macros | 45 | 45 | `runs/cell_count.rst` |
-| Slice starting utilization | 50% | 49.9% at the start, 53.6% routed (run 4) | `make cell-mix`, sign-off figures |
-| SLVT share | at most 25% of cells | slice 2.1% routed (320 of 15,437); top 5.1%; block 3.3% (3,359 of 102,376), run 4 | `make cell-mix` |
-| Clock insertion | 350 ps slice, 595 ps block | slice 304.8 ps (SS, clock-tree check with the sign-off's parasitics), pass; block 627.0 ps at SS in flat timing (450.1 at FF), miss | `make clock-tree`, `make flat-timing`, run 4 |
-| Clock skew | 80 ps slice, 100 ps block | slice 92.3 ps (SS) and 78.3 ps (FF), miss; block 128.0 ps at SS and 101.9 ps at FF in flat timing, miss; slice pins within 7.9 ps (limit 10) | `make clock-tree`, `make flat-timing`, run 4 |
+| Slice starting utilization | 50% | 49.9% at the start, 53.6% routed (run 5) | `make cell-mix`, sign-off figures |
+| SLVT share | at most 25% of cells | slice 2.1% routed (320 of 15,437); top 5.1%; block 3.3% (3,365 of 102,291), run 5 | `make cell-mix` |
+| Clock insertion | 350 ps slice, 595 ps block | slice 304.8 ps (SS, clock-tree check with the sign-off's parasitics), pass; block 631.5 ps at SS in flat timing (454.0 at FF), miss | `make clock-tree`, `make flat-timing`, run 5 |
+| Clock skew | 80 ps slice, 100 ps block | slice 92.3 ps (SS) and 78.3 ps (FF), miss; block 127.3 ps at SS and 103.1 ps at FF in flat timing, miss; slice pins within 7.9 ps (limit 10) | `make clock-tree`, `make flat-timing`, run 5 |
 | Static IR drop | 1% slice, 2% top | slice 0.508% on VDD and 0.602% on VSS, fed at the top's via stacks; top 1.472% and 1.456% with the slices' power (249.0 mW in all); 1.980% and 2.058% summed (limit 3%) | sign-off, `make ir-share`, run 4 |
-| Manufacturability counts | all zero | slice: 151 clock shapes off M4 and M5 (96.3 um); top: 1,067 clock shapes off M6 and M7 (1,173.2 um); reserved M7 tracks and padding clean at both | `make manufacturability`, run 4 |
+| Manufacturability counts | all zero | slice: 151 clock shapes off M4 and M5 (96.3 um); top: 1,059 clock shapes off M6 and M7 (1,143.3 um); reserved M7 tracks and padding clean at both | `make manufacturability`, run 5 |
 | Line and branch coverage | at least 90% | 100% and 100% | `signoff --only coverage` |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 96.7% and 90%; top 96.7% and 75% (run 4) | `signoff` (mutants) |
 
