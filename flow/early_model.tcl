@@ -169,9 +169,10 @@ proc write_early_view {lib_file early_file arrivals derated margin} {
 
 # Raise each clock-to-output table of the model, point by point, by the block's late arrival with the
 # slice views' derates (derated) less its late arrival as the model was formed (arrivals), where
-# that is later. write_timing_model leaves every derate out, and a chip puts its own block-wide
-# derate on the model, but not the views' larger one. Returns the most that a table was raised, in ps.
-proc raise_late_view {lib_file arrivals derated} {
+# that is later, and by margin ps. write_timing_model leaves every derate out, and a chip puts its own
+# block-wide derate on the model, but not the views' larger one. Returns the most that a table was
+# raised, in ps.
+proc raise_late_view {lib_file arrivals derated margin} {
   set channel [open $lib_file]
   set lines [split [read $channel] \n]
   close $channel
@@ -210,7 +211,7 @@ proc raise_late_view {lib_file arrivals derated} {
         if {![dict exists $arrivals {*}$key] || ![dict exists $derated {*}$key]} {
           error "no late arrival of $pin from $clock $edge $table at $load fF"
         }
-        set rise [expr {max(0.0, [lindex [dict get $derated {*}$key] 0] - [lindex [dict get $arrivals {*}$key] 0])}]
+        set rise [expr {max(0.0, [lindex [dict get $derated {*}$key] 0] - [lindex [dict get $arrivals {*}$key] 0]) + $margin}]
         set most [expr {max($most, $rise)}]
         lappend new [format %.5f [expr {$value + $rise}]]
       }
@@ -226,6 +227,6 @@ proc raise_late_view {lib_file arrivals derated} {
   set channel [open $lib_file w]
   puts -nonewline $channel [join $out \n]
   close $channel
-  puts "$lib_file: $tables clock-to-output tables raised by up to [format %.2f $most] ps for the slice views' derates"
+  puts "$lib_file: $tables clock-to-output tables raised by up to [format %.2f $most] ps for the slice views' derates and a margin of $margin ps"
   return $most
 }

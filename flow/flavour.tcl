@@ -4,7 +4,7 @@
 # left open at the top when this session wrote the database itself).
 #
 # The slice starts from its routed-database stage (flow/eco.tcl: hold repair, routed again, filled),
-# the top from its detailed route.
+# the top from its ECO stage (flow/top_eco.tcl: hold and design rules repaired on the routed top).
 
 source flow/setup.tcl
 source flow/parasitics.tcl
@@ -14,7 +14,7 @@ switch $level {
     set spef $build_dir/flavour.spef
   }
   sortie_pcl {
-    open_top_stage $build_dir/6_route.odb
+    open_top_stage $build_dir/6_eco.odb
     set spef $build_dir/route.spef
   }
 }

@@ -353,7 +353,12 @@ switch $view {
     set arrivals [output_arrivals $loads]
     set early_file $out_dir/sortie_pcl_${view}_early.lib
     set lowered [write_early_view $lib_file $early_file $arrivals $derated $hold_margin]
-    raise_late_view $lib_file $arrivals $derated
+    # The late tables get a margin of their own: on run 4's routed top, key_ready read setup
+    # 1.45 ps (SS) and 2.41 ps (FF) better on the model than on the block, against the read-back's
+    # limit of 1 ps. The likely cause, the output's own wire, which the model lumps into one load at
+    # the pin, was not traced. The margin makes every output's setup that much pessimistic.
+    set late_margin 3.0
+    raise_late_view $lib_file $arrivals $derated $late_margin
     set groups {}
     dict for {pin range} $lowered {
       regsub {\[\d+\]$} $pin {} group

@@ -180,6 +180,62 @@ route to see that the clock wires were kept. Placing the balance
 buffers one routing cell or more apart, or using fewer and stronger delay stages, would leave fewer
 of the short chain nets in the first place.
 
+Clock-first routing on the slice (attempt 1)
+--------------------------------------------
+
+Tried on the global-routed slice of clean run 6 (``build/pcl_slice/global_route.odb``, commit
+08dd8bf's flow), copied to a scratch folder, with two OpenROAD sessions at four threads (nice 19,
+beside the clean run). The scripts stayed outside the repository, since the change was not kept.
+
+- Session A walked the clock network from ``core_clk`` as the check does (237 trunk nets), saved
+  and cleared the guides of the other 16,536 signal nets, and detail-routed with ``M1-M5`` open: the
+  router routes only the nets that have guides, so the trunk nets were routed alone (0 markers; the
+  session took about 12 minutes). The guides were then put back and the database written.
+- Session B detail-routed the whole slice from that database (0 markers; 68 minutes at low
+  priority beside the clean run). The router keeps the clock wires that it reads as its initial
+  routing, except where its search and repair rips them up.
+- Holding the router to the clock layers in session A (``set_routing_layers -signal M4-M5``; the
+  router's own ``-bottom_routing_layer`` is refused in this OpenROAD, DRT-0509) stopped with
+  ``DRT-0255 Maze Route cannot find path`` on upper-tree, leaf and balance-chain nets: it cannot reach
+  the M1 pins from M4 with M2 and M3 closed.
+
+.. list-table:: Slice clock wire off M4 and M5 (shapes, um), manufacturability check and table
+   :header-rows: 1
+
+   * - Database
+     - Via landing
+     - Jog
+     - Detour
+     - Pin to pin
+     - Total
+   * - run 6 ``route.odb`` (the flow's route)
+     -
+     -
+     -
+     -
+     - 127, 98.5
+   * - session A, trunk nets routed alone
+     - 10, 4.4
+     - 56, 2.4
+     - 25, 69.0
+     - 31, 26.3
+     - 122, 102.0
+   * - session B, the signal nets routed around them
+     - 9, 3.8
+     - 56, 2.4
+     - 32, 70.2
+     - 32, 26.9
+     - 129, 103.3
+
+Outcome: no gain. Routed alone, with no signal net in the way, the trunk nets leave as many shapes
+off their layers as in the flow's route. So the shapes do not come from competition with the signal
+nets; the detailed router chooses them on its own, where its cost for wire outside the guides is
+lower than that of a via pair up to M4 or M5 (jogs, pin-to-pin chain nets) or where the guides
+already lie on M2 and M3 (pin access). The fix stays open: keeping the trunk off M2 and M3 needs a
+per-net layer range in the detailed router, which this OpenROAD does not have, or fewer short chain
+nets (balance buffers placed apart), which changes the slice's tree at its skew limit and was not
+tried.
+
 Before and after
 ----------------
 

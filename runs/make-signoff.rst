@@ -854,3 +854,31 @@ placement, clock tree and global route in a scratch copy:
 The root net still takes M3 in the global route (128 um), so the trunk is still off its layers; the
 block's skew is held by the slice's own 92.3 ps. E9 was not routed further, since the top's detailed
 route would have taken the cores of run 5.
+
+Run 6 (in progress when recorded)
+---------------------------------
+
+``make signoff`` from a fresh clone of 08dd8bf in ``/var/cache/clean6``, with an empty build folder,
+the locked limits beside it and an empty HOME, started at 12:55 UTC. It is the first clean run of
+the top's present flow (E9, the derated slice views, the 25 ps hold margin, the design rule loop
+on the final routes, the trunk's middle repeater). What it had reached when this was written
+(16:50 UTC):
+
+- Phase 1 took 86 minutes (12:55 to 14:21). The slice's detailed route took 32.8 minutes (12.0 GB).
+- **Slice sign-off** (phase 2, ``-j 3``, 28.7 min): ``SIGNOFF PASS pcl_slice: 29 passed`` (lock,
+  slack 36 of 36, power, ir and record included), setup +8.2 ps at SS and hold +4.4 ps at FF, as in
+  runs 4 and 5.
+- **Top clock tree** (10.3 min): the spine's 873 leaves arrived at 330.7 to 467.6 ps and were
+  balanced to 435.6 to 467.6 ps with 3,399 buffers; at SS on placement estimates the spine's
+  registers at 430.1 ps, the slices' registers at 443.6 ps and the slice pins at 230.6 to 231.4 ps;
+  setup -22.0 ps at SS and hold -4.1 ps at FF at the stage's end.
+- **Top global route**, first whole route: setup -897.6 ps at SS before any repair. The worst paths
+  end at the update engine's clock gate enables behind ``_32987_`` (AND3x4, 210 loads, 250.6 fF,
+  3,110 ps of slew at its far loads), before the design rule repair; the first route run again
+  from the run's clock tree database outside the run gave the same figure. After the first
+  round's repairs: setup
+  -27.2 ps at SS, hold -20.0 ps at SS and -38.4 ps at FF, before the second round's hold repair.
+  The design rule loop on the final routes found 31 violations after the second round.
+
+The top's detailed route, sign-off and the project checks on run 6 were not finished when this was
+written.

@@ -624,3 +624,22 @@ record; the slice's floorplan runs share ``slice-floorplan``.
      - 0
      - 0 (routing)
      - 6070.5
+   * - ``make-signoff``, run 6, slice sign-off
+     - slice
+     - sign-off, clean clone of 08dd8bf: SIGNOFF PASS, 29 passed
+     - +8.2
+     - 0
+     - +4.4
+     - 0
+     - 0 (routing)
+     - 1948.3
+   * - ``clock-wire-shapes``, clock-first attempt 1
+     - slice
+     - detailed route of run 6's global route, the trunk nets alone first: 122 shapes off M4-M5, then
+       129 after the signal nets (flow's route: 127); not kept
+     -
+     -
+     -
+     - 0
+     - 0 (routing)
+     -
