@@ -878,7 +878,14 @@ on the final routes, the trunk's middle repeater). What it had reached when this
   from the run's clock tree database outside the run gave the same figure. After the first
   round's repairs: setup
   -27.2 ps at SS, hold -20.0 ps at SS and -38.4 ps at FF, before the second round's hold repair.
-  The design rule loop on the final routes found 31 violations after the second round.
+  The design rule loop on the final routes found 31 violations after the second round and none
+  after one more whole route. At the stage's end (130.1 min, against 46.2 in run 5, for the extra
+  whole routes): setup **-60.8 ps** at SS (TNS -3,487 ps), hold +16.4 ps at SS and +2.1 ps at FF.
+  The worst setup endpoints are ``u_slice3/upd_data[11]`` and ``[14]`` (-60.8, -59.9 ps; the
+  update engine's write data into slice 3, the path of issue 12's first class) and
+  ``u_hit_bitmap.mask[*]`` (about -46 to -50 ps). Run 5 ended this stage at -8.5 ps. Not traced
+  further yet; a likely share is E9's earlier slice pins (230.6 to 231.4 ps at SS here), which move
+  the slices' capture of the spine's data earlier, and the hold buffers of the 25 ps margin.
 
 The top's detailed route, sign-off and the project checks on run 6 were not finished when this was
 written.
