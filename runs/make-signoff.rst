@@ -883,9 +883,13 @@ on the final routes, the trunk's middle repeater). What it had reached when this
   whole routes): setup **-60.8 ps** at SS (TNS -3,487 ps), hold +16.4 ps at SS and +2.1 ps at FF.
   The worst setup endpoints are ``u_slice3/upd_data[11]`` and ``[14]`` (-60.8, -59.9 ps; the
   update engine's write data into slice 3, the path of issue 12's first class) and
-  ``u_hit_bitmap.mask[*]`` (about -46 to -50 ps). Run 5 ended this stage at -8.5 ps. Not traced
-  further yet; a likely share is E9's earlier slice pins (230.6 to 231.4 ps at SS here), which move
-  the slices' capture of the spine's data earlier, and the hold buffers of the 25 ps margin.
+  ``u_hit_bitmap.mask[*]`` (about -46 to -50 ps). Run 5 ended this stage at -8.5 ps. The stage's
+  own report (``global_route.setup.rpt``) shows the clock moved by the routes: ``upd_data[11]`` is
+  launched at 494.9 ps (``u_update_engine.data_lower[11]``) and captured at slice 3's pin at
+  242.2 ps, where the clock tree stage had the spine's registers at 430.1 ps and every slice pin at
+  230.6 to 231.4 ps; ``mask[38]`` is launched at slice 1's pin at 274.1 ps, so the slice pins now
+  spread by at least 32 ps. The whole routes after the clock tree lay the trunk's nets anew, as
+  recorded for the slice's tree, and the balance judged on placement estimates does not hold.
 
 The top's detailed route, sign-off and the project checks on run 6 were not finished when this was
 written.
