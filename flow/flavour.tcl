@@ -4,7 +4,7 @@
 # left open at the top when this session wrote the database itself).
 #
 # The slice starts from its routed-database stage (flow/eco.tcl: hold repair, routed again, filled),
-# the top from its ECO stage (flow/top_eco.tcl: hold and design rules repaired on the routed top).
+# the top from its detailed route.
 
 source flow/setup.tcl
 source flow/parasitics.tcl
@@ -14,7 +14,7 @@ switch $level {
     set spef $build_dir/flavour.spef
   }
   sortie_pcl {
-    open_top_stage $build_dir/6_eco.odb
+    open_top_stage $build_dir/6_route.odb
     set spef $build_dir/route.spef
   }
 }
@@ -47,7 +47,9 @@ report_check_types -max_slew -max_capacitance -violators
 #   route that reached one of a net's 24 pins), both on the stored guides and after a new global
 #   route.
 # - Routing only the nets that a repair touches. With 16 nets taken up after five cells grew, the
-#   detailed router reached 1.45 million markers half way through its first pass.
+#   detailed router reached 1.45 million markers half way through its first pass. On clean run 6's
+#   routed top, with every cell locked and only 26 hold buffers added (52 nets), it reached 1.14
+#   million at 30% of its first pass (runs/make-signoff.rst).
 # So the setup repair may only change a cell's threshold flavour, which keeps its size and pins, and
 # every wire stays.
 

@@ -7,7 +7,7 @@ switch $level {
     open_stage $build_dir/eco.odb
   }
   sortie_pcl {
-    open_top_stage $build_dir/6_eco.odb
+    open_top_stage $build_dir/6_route.odb
   }
 }
 set block [ord::get_db_block]

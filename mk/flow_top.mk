@@ -76,10 +76,8 @@ $(eval $(call top_shared_stage_rules,scan,2_scan.odb,$(TOP_DIR)/2_pdn.odb))
 $(eval $(call top_shared_stage_rules,stitch,3_stitch.odb,$(TOP_DIR)/3_global_place.odb))
 $(eval $(call top_stage_rules,global_route,5_global_route.odb,$(TOP_DIR)/4_cts.odb $(FINAL_SLICE_VIEWS),$(FINAL_VIEWS_DIR)))
 $(eval $(call route_rules,sortie_pcl,detail_route,$(TOP_DIR)/5_global_route.odb,$(TOP_DIR)/6_route.odb,$(FINAL_VIEWS_DIR)))
-# The last hold and design rule misses repaired on the routed top, routing only the touched nets
-$(eval $(call route_rules,sortie_pcl,top_eco,$(TOP_DIR)/6_route.odb $(FINAL_SLICE_VIEWS) flow/parasitics.tcl,$(TOP_DIR)/6_eco.odb,$(FINAL_VIEWS_DIR)))
 # Setup repair on the routed top by threshold flavour (flavour_rules in mk/flow.mk)
-$(eval $(call flavour_rules,sortie_pcl,$(TOP_DIR)/6_eco.odb,$(FINAL_SLICE_VIEWS),$(FINAL_VIEWS_DIR)))
+$(eval $(call flavour_rules,sortie_pcl,$(TOP_DIR)/6_route.odb,$(FINAL_SLICE_VIEWS),$(FINAL_VIEWS_DIR)))
 
 # Picture of the placed top, 1,000 pixels across: the macros, the pins on M4 and M6 and a map of the
 # cell density, since single cells are too small to draw at this scale. The power grid is left out.

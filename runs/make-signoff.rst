@@ -891,5 +891,28 @@ on the final routes, the trunk's middle repeater). What it had reached when this
   spread by at least 32 ps. The whole routes after the clock tree lay the trunk's nets anew, as
   recorded for the slice's tree, and the balance judged on placement estimates does not hold.
 
-The top's detailed route, sign-off and the project checks on run 6 were not finished when this was
-written.
+- **Top detailed route** (6_route.odb at 17:56): no marker. Extracted: setup -81.3 ps at SS (TNS
+  -3,856 ps), hold +10.5 ps at SS and -1.7 ps at FF, no slew or capacitance violation. The flavour
+  stage (34 swaps) took setup to -46.3 ps in its own session; the final database reads setup
+  **-21.4 ps** at SS (``u_slice1/core_rst_n``, once the constraints are read after extraction) and
+  hold **-1.7 ps** at FF (``u_update_engine.g_slice[0].g_subtable[0].rows[194]`` SI). Phase 2 ended
+  at 18:05 (224 min), both builds exit 0; the top's sign-off started then.
+
+The top's sign-off and the project checks on run 6 were not finished when this was written; with
+setup -21.4 ps and hold -1.7 ps in the flow's timing, its slack check is expected to fail.
+
+Top ECO by incremental route (tried on run 6, not kept)
+-------------------------------------------------------
+
+``flow/top_eco.tcl`` (cc39f07) repaired hold on the extracted routed top with every cell locked and
+routed only the touched nets again, in the global router's incremental mode and then the detailed
+router, keeping every other wire. Run on a copy of run 6's ``6_route.odb`` with six threads beside
+the top's sign-off: it found -1.7 ps at FF and no design rule violation, inserted 26 hold buffers
+on 26 endpoints, moved no cell of the database and touched 52 nets, whose wires the resizer had
+already taken up (0 left to remove). The detailed router then reached 554,654 violations at 20%
+of its first pass and 1,142,320 at 30% (31 minutes in), and the session was stopped. This is the
+third such failure (the slice's 400,000 markers and the top's 1.45 million, recorded in
+``flow/flavour.tcl``), now with no moved cell, so the cause lies in the detailed router's handling
+of a routed database read from disk, not in the legalization; it was not traced. The stage was
+taken out of ``make top-route`` again (flavour reads ``6_route.odb``), since in the next clean run
+it would have stopped the top with markers.

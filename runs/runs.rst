@@ -643,3 +643,22 @@ record; the slice's floorplan runs share ``slice-floorplan``.
      - 0
      - 0 (routing)
      -
+   * - ``make-signoff``, run 6, top
+     - top
+     - routed, flavour stage; no router marker (global route end: -60.8 setup, +2.1 hold)
+     - -21.4
+     - -21.4
+     - -1.7
+     - 0
+     - 0 (routing)
+     -
+   * - ``make-signoff``, top ECO by incremental route on run 6's routed top
+     - top
+     - 26 hold buffers, 52 nets to route; detailed router at 1,142,320 violations at 30% of its first
+       pass, stopped; not kept
+     - -81.3
+     -
+     - -1.7
+     -
+     - stopped
+     -

@@ -61,7 +61,7 @@ Open items, with their figures, are listed in `signoff/pending`.
 | `make cases` | checks the reference model and regenerates `tests/cases/` |
 | `make synth` | synthesis of both levels |
 | `make slice-route` | the slice through clock tree, routing, the hold ECO and the flavour-only setup repair |
-| `make top-route` | slice views, then the top from floorplan to the routed database, the ECO stage that repairs hold and design rules left on the routed top and routes only the touched nets (`flow/top_eco.tcl`, not yet run on a routed top), and the flavour-only setup repair |
+| `make top-route` | slice views, then the top from floorplan to the routed database, and the flavour-only setup repair |
 | `make slice-gds top-gds` | stream both levels |
 | `make signoff` | both levels from the RTL to the sign-off command, the hand-off views and the project's own checks, with the slice's routing beside the top's placement and the slice's sign-off beside the top's routing (`scripts/make_signoff.sh`); thread counts `SLICE_THREADS`, `TOP_PLACE_THREADS`, `TOP_THREADS` and sign-off jobs are pinned, phase times go to `build/make_signoff.times` and each stage's time and peak memory to `build/stage_times.txt` |
 | `make handoff` | GDS, LEF abstract (reserved M7 tracks open), Liberty for each corner with an early view for hold (read it with `read_liberty -min`), netlists, SPEF and SDC in `build/handoff/`; `make handoff-check` and `make handoff-check-faults` read them back (`runs/handoff.rst`) |
