@@ -213,3 +213,76 @@ proc balance_clock_on_routes {slice_latency slices tag constraints} {
   report_corner_slack
   return $changed
 }
+
+# Split every leaf net of the tree (one that drives registers and macros only) that has a sink more
+# than max_distance um from its driver into compact groups of at most max_span um of half perimeter:
+# the driver moves to the middle of the group nearest it, and each other group gets a copy of the
+# driver on the same input net, at its own middle, so that every sink stays at the same depth of the
+# tree. On clean run 7's top, the tree builder left a BUFx12f 155 um from two of its three sinks (an
+# SRAM clock pin and two registers on either side of the SRAM), and the sign-off read 110.6 ps of
+# slew at TT on their clock pins (limit 60).
+proc split_far_leaves {max_distance max_span} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+    set driver ""
+    set sinks {}
+    set stages 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      if {[regexp {^(BUF|INV|HB|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        incr stages
+      } else {
+        lassign [$iterm getAvgXY] found sink_x sink_y
+        lappend sinks [list $sink_x $sink_y $iterm]
+      }
+    }
+    if {$driver eq "" || $stages || ![llength $sinks]} continue
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set farthest 0
+    foreach sink $sinks {
+      set farthest [expr {max($farthest, abs([lindex $sink 0] - $driver_x) + abs([lindex $sink 1] - $driver_y))}]
+    }
+    if {$farthest <= $max_distance * $dbu} continue
+    set input [[$inst findITerm A] getNet]
+    set groups {}
+    foreach group [spatial_groups $sinks [llength $sinks] $max_span] {
+      set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+      lappend groups [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $group]
+    }
+    set groups [lsort -integer -index 0 $groups]
+    puts [format "leaf %s: sink %.1f um from %s, %d groups" [$net getName] [expr {$farthest / double($dbu)}] \
+      [$inst getName] [llength $groups]]
+    lassign [lindex $groups 0] distance x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    foreach entry [lrange $groups 1 end] {
+      lassign $entry distance x y group
+      set name clock_far_[incr added]
+      set copy [odb::dbInst_create $block [$inst getMaster] $name]
+      set leaf [odb::dbNet_create $block $name]
+      $leaf setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm Y] connect $leaf
+      foreach sink $group {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+    }
+    incr split
+  }
+  puts "far leaves split: $split, with $added more buffers"
+  detailed_placement
+}

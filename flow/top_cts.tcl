@@ -70,6 +70,8 @@ puts "[llength $spine_sinks] spine sinks moved to the trunk's center"
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -clk_nets [list [$spine_net getName] fabric_clk] -buf_list $clock_buffers \
   -root_buf BUFx12f_ASAP7_75t_L -no_insertion_delay -dont_use_dummy_load
+# No leaf's sink more than 60 um from its driver (split_far_leaves in flow/top_clock.tcl).
+split_far_leaves 60.0 40.0
 
 # Delay the early leaves of each clock to its latest.
 set_propagated_clock [all_clocks]

@@ -44,9 +44,11 @@ proc step_done {label} {
 # routes again, since nets changed inside an incremental route leave the estimator with nets marked
 # invalid (EST-0104 at the next repair, balance_clock_on_routes in flow/top_clock.tcl). Clean run 4
 # had stopped in an incremental route that enclosed a setup repair (GRT-0228); the repairs here stand
-# outside it.
-proc route_legalized {report} {
-  global_route -start_incremental
+# outside it. With opened 1 the incremental route is already open (repair_hold_on_routes).
+proc route_legalized {report {opened 0}} {
+  if {!$opened} {
+    global_route -start_incremental
+  }
   detailed_placement
   global_route -end_incremental -congestion_report_file $report
   check_placement -verbose
@@ -86,44 +88,98 @@ route_legalized $report
 report_corner_slack
 step_done "legalized and routed"
 
-# Hold with a margin, since a hold repair on the routed top means routing it again from the start,
-# which took 3 h 40 min in the first pass. The margin is 25 ps: with 5 the fourth pass left +5.3 ps
-# at FF here and -1.2 ps on four scan inputs once routed and extracted, and with 10 the whole route
-# and the detailed route took hold from +10 to -1.0 and -7.3 ps in run 4 and to -2.7 and -7.2 ps in
-# clean run 5, where the flavour stage left -5.5 ps on scan inputs of the update engine. Setup is
-# repaired once more first, with 10 ps, on the routes that the first repair left.
+# Setup is repaired once more, with 10 ps, on the routes that the first repair left.
 repair_timing -setup -setup_margin 10 -repair_tns 100
 step_done "setup repair"
-# The repair times on the global route and so routes each trial's nets: on clean run 7's clock tree
-# database (E11) it took 87 minutes for 23 buffers and stopped at +11.8 ps. Timing it on the global
-# route's parasitics read back as SPEF over placement estimates (E12b) took 4 minutes for 1,762
-# buffers and reached the margin, but the nets that it made were unknown to the global router, and
-# the legalization after it stopped with signal 11 in GlobalRouter::addDirtyNet; it is not used.
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 25 -repair_tns 100
-set_dont_use $dont_use_cells
-step_done "hold repair"
-route_legalized $report
-report_corner_slack
-report_checks -path_delay max -scenes ss -group_path_count 3 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1
-step_done "legalized and routed"
 
-# While any design rule is violated on the routes, repair and route the changes, up to twice.
-# The repair takes the margins but no wire length here: with the 60 um limit, E11's one round for 23
+# Repair design rules on the final routes with the margins, once whatever the count of violations
+# over the limits, and again while any is left, up to twice in all. E11 counted only pins over the
+# limits and so left nets between the margin and the limit: the 87-load decode net of
+# u_action_table.read_rule_id[1] and a 12-load net on a BUFx2 reached 350 and 354 ps at the sign-off
+# once routed (limit 320). No wire length limit here: with the 60 um limit, E11's one round for 23
 # slew violations split 763 more nets whose routes had grown past it, and setup went from -56.4 ps
 # (total -58.1 ps) to -57.0 ps (total -4,268 ps). Then balance the clock again on the final routes.
 for {set round 0} {$round < 2} {incr round} {
   set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   puts "design rule violations on the routes: $violations"
-  if {$violations == 0} break
+  if {$round > 0 && $violations == 0} break
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
   route_legalized $report
   step_done "design rule repair $round"
 }
+report_corner_slack
 balance_clock_on_routes $slice_latency $slices final $constraints
 step_done "clock balance"
+
+# Hold last, on the final clock, with a margin, since a hold repair on the routed top means routing it
+# again from the start (3 h 40 min in the first pass). The margin is 25 ps: with 5 the fourth pass left
+# +5.3 ps at FF here and -1.2 ps on four scan inputs once routed and extracted, and with 10 the whole
+# route and the detailed route took hold from +10 to -1.0 and -7.3 ps in run 4 and to -2.7 and -7.2 ps
+# in clean run 5. In E11 the hold repair came before the design rule loop, whose 820 buffers then
+# took hold at FF from +6.2 to -26.5 ps, and the routed top missed by 20.3 ps on update engine scan
+# inputs. The repair keeps 10 ps of setup: E11's hold buffers on scan_in[6] left its path into slice
+# 0 at -8.6 ps once routed.
+#
+# The repair times on the global route's parasitics read back as SPEF, with new and changed nets on
+# placement estimates. Timed on the global route itself, each trial routes its nets again: on clean
+# run 7's clock tree database (E11) it took 87 minutes for 23 buffers and stopped at +11.8 ps; read
+# back as SPEF (E12b) it took 4 minutes for 1,762 buffers and reached the margin. The global router's
+# incremental mode is opened before the repair, so that it learns of the nets that the repair makes:
+# opened after it (E12b), the legalization stopped with signal 11 in GlobalRouter::addDirtyNet. The
+# nets are renamed apart from instances first, since the SPEF names them after instances otherwise
+# (STA-1652), and the read-back must time within 5 ps of the global route.
+proc repair_hold_on_routes {margin report} {
+  global build_dir dont_use_cells
+  rename_nets_apart
+  set spef $build_dir/global_route_hold.spef
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing -spef_file $spef
+  set before [corner_worst_slacks]
+  estimate_parasitics -placement
+  foreach corner {ss ff} {
+    read_spef -corner $corner [file rootname $spef]_$corner.spef
+  }
+  set after [corner_worst_slacks]
+  puts "worst slacks on the global route: $before"
+  puts "worst slacks on its parasitics read back as SPEF: $after"
+  foreach key [dict keys $before] {
+    if {abs([dict get $before $key] - [dict get $after $key]) > 5.0} {
+      error "global route parasitics read back as SPEF time $key at [dict get $after $key] ps, against [dict get $before $key] ps"
+    }
+  }
+  global_route -start_incremental
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+  repair_timing -hold -hold_margin $margin -setup_margin 10 -repair_tns 100
+  set_dont_use $dont_use_cells
+  route_legalized $report 1
+}
+
+# the worst setup and hold slack at each corner, in ps
+proc corner_worst_slacks {} {
+  set slacks [dict create]
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    foreach {check side} {setup max hold min} {
+      dict set slacks $corner/$check [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+    }
+  }
+  return $slacks
+}
+
+# A second round where the first falls short: in E13 (the same repair on E11's database after its
+# setup repairs) the first round inserted 1,395 buffers in 5 minutes and left hold at FF at -2.4 ps
+# on the routes, one endpoint, since the repair timed its new nets on placement estimates.
+for {set round 0} {$round < 2} {incr round} {
+  repair_hold_on_routes 25 $report
+  step_done "hold repair $round, legalized and routed"
+  set worst_hold [expr {min([dict get [corner_worst_slacks] ss/hold], [dict get [corner_worst_slacks] ff/hold])}]
+  puts [format "worst hold on the routes after round %d: %.1f ps" $round $worst_hold]
+  if {$worst_hold >= 20.0} break
+}
+set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "design rule violations on the routes after the hold repair: $violations"
 
 # report
 report_corner_slack

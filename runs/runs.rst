@@ -740,3 +740,24 @@ record; the slice's floorplan runs share ``slice-floorplan``.
      -
      -
      -
+   * - ``make-signoff``, E13 hold repair with the incremental route open
+     - top
+     - global route (E11's database after its setup repairs, routed whole again): 1,395 hold
+       buffers in 313 s with legalization and incremental route, no fault; one endpoint short on
+       the routes
+     - -26.7
+     - -1,053.6
+     - -2.4
+     -
+     -
+     -
+   * - ``make-signoff``, E14 clock tree (far leaves split)
+     - top
+     - clock tree (E11's placement): 2 leaves split, clock pin slew at most 69.0 ps at SS, 0 pins
+       over 80 ps (E11: 301.4 ps, 4 pins)
+     - -22.8
+     - -1,101.2
+     - +8.2
+     -
+     -
+     -
