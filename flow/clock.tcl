@@ -101,7 +101,9 @@ proc delay_leaf {net count master prefix suffix counter} {
 # Delay the early leaves of the tree until every sink, register or macro, is within the tolerance of
 # the latest. Buffers go in front of the leaf's driver, a tree buffer or a clock gate, so that only
 # that leaf moves. The latest leaf, usually one behind a clock gate, sets the insertion delay.
-proc balance_clock_sinks {port tolerance} {
+# coarse, {master step} or empty, puts as many of a slower delay cell as the delay needs in whole
+# steps ahead of the BUFx2 chain, which then makes up the rest.
+proc balance_clock_sinks {port tolerance {coarse {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
@@ -128,7 +130,16 @@ proc balance_clock_sinks {port tolerance} {
     # Delay each early leaf by whole buffers, where the net drives sinks alone.
     dict for {net arrival} $leaves {
       if {![leaf_drives_sinks_only $net]} continue
-      set count [expr {int(($latest - $arrival - $tolerance / 2.0) / $step)}]
+      set need [expr {$latest - $arrival - $tolerance / 2.0}]
+      if {[llength $coarse]} {
+        lassign $coarse coarse_master coarse_step
+        set big [expr {int($need / $coarse_step)}]
+        if {$big >= 1} {
+          delay_leaf $net $big [[ord::get_db] findMaster $coarse_master] clock_balance_${round}_ "" added
+          set need [expr {$need - $big * $coarse_step}]
+        }
+      }
+      set count [expr {int($need / $step)}]
       if {$count < 1} continue
       delay_leaf $net $count $delay_master clock_balance_${round}_ "" added
     }

@@ -73,10 +73,16 @@ clock_tree_synthesis -clk_nets [list [$spine_net getName] fabric_clk] -buf_list 
 # No leaf's sink more than 60 um from its driver (split_far_leaves in flow/top_clock.tcl).
 split_far_leaves 60.0 40.0
 
-# Delay the early leaves of each clock to its latest.
+# Delay the early leaves of each clock to its latest. The core clock's 874 leaves spread over
+# 137 ps at SS (330.7 to 467.6 ps) before the balance, which with BUFx2 alone took 3,401 buffers
+# (E14); 1,523 of their nets, two pins side by side, made most of the 4,031 clock shapes off M6-M7
+# on E11's routed top, since the detailed router joins such pins on M2 and M3. HB4xp67 adds about
+# 60 ps at SS at these loads, and one of them stands for three BUFx2 (E15: 1,284 buffers, the
+# leaves within 439.8 to 471.8 ps against 435.6 to 467.6, setup -0.4 ps against -22.8 at the stage's
+# end).
 set_propagated_clock [all_clocks]
 split_mixed_leaves 20.0
-balance_clock_sinks core_clk 20.0
+balance_clock_sinks core_clk 20.0 {HB4xp67_ASAP7_75t_L 66.0}
 
 # Give the core clock's balance cells and nets their clock's name before the fabric clock's round
 # names its own.

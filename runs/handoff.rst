@@ -514,3 +514,43 @@ Every structural item and both clock edges pass. Two groups fail: ``key_ready`` 
 SS and +2.41 ps at FF, which was +1.45 and +2.58 before. The port's own wire, which the model lumps
 into one load, is the likely cause; it was not traced. These views are not those of a clean run:
 run 5 was cloned before the change.
+
+The 3 ps margin read back (E11's routed top)
+--------------------------------------------
+
+The hand-off views of E11's final database (the top's global route with one whole route, in a copy
+of clean run 7's clone, ``runs/make-signoff.rst``; not a clean run and not signed off), written by
+``flow/handoff.tcl`` one session a view at two threads (abstract 37 s, slow 384 s, fast 377 s,
+constraints 68 s) and read back by ``scripts/handoff_readback.tcl`` against the partial sign-off run
+of that database (``TOP_SIGNOFF`` its run folder, the slice's final views). ``hand-off read-back
+PASS``: every structural item, the four Liberty views' pins and supplies, the 1,912 reserved M7
+tracks, the stream's labels and both clock edges pass, and no port group's model is more than 1 ps
+better than the block:
+
+.. list-table:: Model less block by port group, E11's top, views with the 3 ps margin (ps; above 1 ps the model is optimistic)
+   :header-rows: 1
+
+   * - Corner
+     - Check
+     - Groups
+     - Range
+   * - SS
+     - setup
+     - 22
+     - -8.23 (``ahb_hresetn``) to -1.35 (``key_valid``)
+   * - SS
+     - hold (early view)
+     - 21
+     - -9.05 (``key_ready``) to -0.46 (``scan_in``)
+   * - FF
+     - setup
+     - 22
+     - -5.37 (``ahb_hresp``) to -0.14 (``ahb_hwrite``)
+   * - FF
+     - hold (early view)
+     - 21
+     - -7.18 (``key_ready``) to +0.40 (``key_valid``)
+
+``key_ready`` setup, which run 4's views had at +1.45 and +2.41 ps, reads -1.93 ps at SS and
+-0.90 ps at FF. This is a read-back of the margin on a database that is not the release's; the
+views of the clean run's database are still to be read back.

@@ -761,3 +761,42 @@ record; the slice's floorplan runs share ``slice-floorplan``.
      -
      -
      -
+   * - ``make-signoff``, E14 first try, global route
+     - top
+     - first whole route -900.3 / -88.9 ps, 2,013 design rule buffers; stopped (STA-0341: the script
+       replaced in the copy while it ran)
+     - -900.3
+     - -160,122.8
+     - -88.9
+     -
+     -
+     -
+   * - ``manufacturability``, E11's routed top
+     - top
+     - 4,031 clock shapes off M6-M7 (4,134.7 um); six in ten on the core clock's BUFx2 balance
+       chains (1,523 two-pin nets)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``make-signoff``, E15 clock tree with HB4xp67 balance steps
+     - top
+     - clock tree (E11's placement): 1,284 balance cells against 3,401, leaves within 32 ps as
+       before
+     - -0.4
+     - -0.4
+     - +7.4
+     -
+     -
+     -
+   * - ``handoff-check``, E11's routed top
+     - top
+     - hand-off read-back PASS; no port group over 1 ps optimistic (largest +0.40 ps)
+     -
+     -
+     -
+     -
+     -
+     -
