@@ -214,13 +214,17 @@ proc balance_clock_on_routes {slice_latency slices tag constraints} {
   return $changed
 }
 
-# Split every leaf net of the tree (one that drives registers and macros only) that has a sink more
-# than max_distance um from its driver into compact groups of at most max_span um of half perimeter:
+# Split every leaf net of the tree (one that drives registers, macros and clock gates, but no tree
+# buffer) that has a sink more than max_distance um from its driver into compact groups of at most
+# max_span um of half perimeter:
 # the driver moves to the middle of the group nearest it, and each other group gets a copy of the
 # driver on the same input net, at its own middle, so that every sink stays at the same depth of the
 # tree. On clean run 7's top, the tree builder left a BUFx12f 155 um from two of its three sinks (an
 # SRAM clock pin and two registers on either side of the SRAM), and the sign-off read 110.6 ps of
-# slew at TT on their clock pins (limit 60).
+# slew at TT on their clock pins (limit 60). In E14b the leaf clknet_7_127 stood 233.0 um from the
+# five clock gate copies of u_intake.g_broadcast[2].u_key_gate that it alone drives, and on the
+# global route, mostly on M2 and M3, their clock pins read 680 to 689 ps of slew at SS (limit 320)
+# and the registers behind them 684 ps of clock: so clock gates count as sinks here.
 proc split_far_leaves {max_distance max_span} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -236,7 +240,7 @@ proc split_far_leaves {max_distance max_span} {
         set driver $iterm
         continue
       }
-      if {[regexp {^(BUF|INV|HB|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
         incr stages
       } else {
         lassign [$iterm getAvgXY] found sink_x sink_y

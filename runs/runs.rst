@@ -800,3 +800,23 @@ record; the slice's floorplan runs share ``slice-floorplan``.
      -
      -
      -
+   * - ``make-signoff``, E14b global route (E15's clock tree)
+     - top
+     - global route in 3,119 s: hold repair 2 rounds, 5,860 buffers in 6 min, 25.0 ps at FF; 11 slew
+       pins left, 5 of them clock gate clock pins on a leaf 233 um from its driver
+     - -16.1
+     - -575.6
+     - +25.0
+     -
+     -
+     -
+   * - ``manufacturability``, E17 slice with HB4xp67 balance steps
+     - slice
+     - detailed route, no marker: 127 clock shapes off M4-M5 (98.5 um), as run 6; no leaf needed a
+       whole step
+     -
+     -
+     -
+     -
+     - 0 (routing)
+     -
