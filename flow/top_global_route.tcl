@@ -181,6 +181,24 @@ for {set round 0} {$round < 2} {incr round} {
 set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "design rule violations on the routes after the hold repair: $violations"
 
+# The hold buffers load the nets that they hang on: E14b left 11 pins over the slew limit after its
+# hold repair and E18 10, up to 478 ps, on update engine register outputs that drive a hold buffer.
+# Repair them with the margins and the hold buffers kept, then repair hold once more where the
+# repair took it under 20 ps. (Not yet run: written after E18.)
+if {$violations} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  route_legalized $report
+  step_done "design rule repair after the hold repair"
+  set worst_hold [expr {min([dict get [corner_worst_slacks] ss/hold], [dict get [corner_worst_slacks] ff/hold])}]
+  if {$worst_hold < 20.0} {
+    repair_hold_on_routes 25 $report
+    step_done "hold repair 2, legalized and routed"
+  }
+  puts "design rule violations on the routes at the end: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]"
+}
+
 # report
 report_corner_slack
 report_clock_skew

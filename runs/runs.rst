@@ -820,3 +820,22 @@ record; the slice's floorplan runs share ``slice-floorplan``.
      -
      - 0 (routing)
      -
+   * - ``make-signoff``, E14b routed and flavour stages
+     - top
+     - detailed route 3,180 s, no marker; final database setup and hold met at SS and FF in the
+       flow's timing; 33 slew pins in the flow's report
+     - +5.4
+     - 0
+     - +15.8
+     -
+     - 0 (routing)
+     -
+   * - ``make-signoff``, E18 clock tree and global route (clock gates as far-leaf sinks)
+     - top
+     - global route end; 13 far leaves split; 10 slew pins left, all on nets loaded by hold buffers
+     - +8.2
+     - 0
+     - +20.8
+     -
+     -
+     -
