@@ -839,3 +839,13 @@ record; the slice's floorplan runs share ``slice-floorplan``.
      -
      -
      -
+   * - ``manufacturability``, E14b's routed top (HB4xp67 balance steps)
+     - top
+     - 1,762 clock shapes off M6-M7 (2,159.2 um) against E11's 4,031 (4,134.7 um); pin to pin 634
+       against 2,312
+     -
+     -
+     -
+     -
+     -
+     -

@@ -14,21 +14,20 @@ empty build folder, `runs/make-signoff.rst`) signed the slice off: SIGNOFF PASS,
 check passing (29, the locked limits and the recorded figures among them; setup +8.2 ps at SS, hold
 +4.4 ps at FF). The top routed with no marker; its sign-off gave SIGNOFF FAIL, 28 passed, failing slack (hold -5.5 ps at FF on three update-engine scan inputs) and electrical (16 pins over the slew limit at SS); setup +5.1 ps, drc, lvs, ir, power (249.0 mW), levels and record pass. The figures below come from run 5 unless a row names another run.
 
-Still open, in `signoff/pending`: the top's hold at FF (-5.5 ps on update-engine scan inputs) and
-design rules (16 pins over the slew limit at SS), clock insertion (631.5 ps, limit 595) and skew
-across the block (127.3 ps, limit 100) and in the slice (92.3 ps, limit 80), clock wire off its
-layers at both levels (151 shapes in the slice, 1,059 at the top), one port group of the hand-off
-timing model (`key_ready` setup, 1.45 ps at SS), and release 1.0. The flow changes made after run 5 went through clean
-runs 6 and 7 (`runs/make-signoff.rst`): the slice signed off again in both, and the top's global
-route stage gave setup -60.8 ps and -117.3 ps from the same commit, as its whole routes move the
-top's clock; no top sign-off has finished on that flow. The top's global route now routes the whole
-top once and every later change incrementally; on run 7's clone (E11, not a clean run) the top
-routed with no marker and ended at setup -8.6 ps at SS and hold -20.3 ps at FF (its partial sign-off:
-setup -8.8 ps, hold -20.3 ps, 42 pins over the slew limit, 4 register clock pins over the clock slew limit). A hold repair on the global route's
-parasitics read back as SPEF (E12b) reached its whole 25 ps margin in 4 minutes, where the repair
-that routes each trial took 87 minutes and stopped at 11.8 ps, but the legalization after it
-crashed (signal 11 in the global router), so the flow keeps the slower repair. The design rule
-loop's repair without the wire-length limit has not been run.
+Still open, in `signoff/pending`: the top's hold at FF and design rules, clock insertion (631.5 ps,
+limit 595) and skew across the block (127.3 ps, limit 100) and in the slice (92.3 ps, limit 80),
+clock wire off its layers at both levels, the clean run's hand-off read-back, and release 1.0.
+Clean runs 6 and 7 (`runs/make-signoff.rst`) signed the slice off again; no top sign-off has
+finished on the present flow. Since then, in scratch copies of run 7's clone (not clean runs): the
+top's global route routes the whole top once and every later change incrementally, repairs hold
+last on its own parasitics read back as SPEF (two rounds, 6 minutes), splits clock leaves whose
+sinks lie far from their driver, and balances the spine's leaves with HB4xp67 steps (1,284 balance
+cells against 3,401). On that flow E14b's top routed with no marker, its global route stage took
+52 minutes against 154, and its final database met setup (+5.4 ps at SS) and hold (+15.8 ps at FF)
+in the flow's timing, with 33 pins over the slew limit and 1,762 clock shapes off M6-M7 (4,031
+before); the two fixes that followed (clock gates as far-leaf sinks, E18; a design rule repair after
+the hold repair) are committed, the second not yet run. The next clean `make signoff` starts from
+this flow.
 
 RTL freeze: the RTL is frozen at commit 11bd9a1. A later RTL change needs a reason from a report, a
 review or a failing test, and is recorded in `runs/rtl-freeze.rst`; two such changes, to simulation-only
