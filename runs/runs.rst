@@ -849,3 +849,13 @@ record; the slice's floorplan runs share ``slice-floorplan``.
      -
      -
      -
+   * - ``make-signoff``, E14b final database, part of the sign-off
+     - top
+     - slack PASS, clocks PASS (47.2 ps at TT), electrical FAIL (38 pins at SS, up to 485 ps on the far
+       leaf's clock gate pins); placement, parasitics, corners, grid, constrained, sdc pass
+     - +5.4
+     - 0
+     - +15.8
+     -
+     -
+     -

@@ -24,8 +24,8 @@ last on its own parasitics read back as SPEF (two rounds, 6 minutes), splits clo
 sinks lie far from their driver, and balances the spine's leaves with HB4xp67 steps (1,284 balance
 cells against 3,401). On that flow E14b's top routed with no marker, its global route stage took
 52 minutes against 154, and its final database met setup (+5.4 ps at SS) and hold (+15.8 ps at FF)
-in the flow's timing, with 33 pins over the slew limit and 1,762 clock shapes off M6-M7 (4,031
-before); the two fixes that followed (clock gates as far-leaf sinks, E18; a design rule repair after
+in the flow's timing; part of its sign-off passed slack and clocks and failed electrical (38 pins
+over the slew limit at SS), and it had 1,762 clock shapes off M6-M7 (4,031 before); the two fixes that followed (clock gates as far-leaf sinks, E18; a design rule repair after
 the hold repair) are committed, the second not yet run. The next clean `make signoff` starts from
 this flow.
 
