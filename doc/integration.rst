@@ -459,24 +459,21 @@ handshake.
      - Hold at FF
      - Run
    * - sign-off, top on the slice's views, both modes
-     - +5.2 ps
-     - +6.8 ps
-     - fifth pass, ``runs/sortie_pcl_signoff.rst``
+     - +5.1 ps
+     - -5.5 ps
+     - clean run 5, ``runs/make-signoff.rst``
    * - sign-off, slice, both modes
-     - +5.4 ps
-     - +11.4 ps
-     - slice run 6, ``runs/pcl_slice_signoff.rst``
+     - +8.2 ps
+     - +4.4 ps
+     - clean run 7, ``runs/make-signoff.rst``
    * - flat timing over both levels, ``func``
-     - -35.2 ps
-     - +7.0 ps
-     - fifth pass, ``runs/sortie_pcl_signoff.rst``
+     - +7.1 ps
+     - -5.5 ps
+     - clean run 5, ``runs/make-signoff.rst``
    * - flat timing over both levels, ``shift``
-     - +694.4 ps
-     - +10.6 ps
-     - fifth pass, ``runs/sortie_pcl_signoff.rst``
-
-No pin in the block exceeds the kit's 320 ps slew limit at any corner, with 292.4 ps at most at SS
-(fifth pass, ``runs/sortie_pcl_signoff.rst``).
+     - +678.2 ps
+     - -5.5 ps
+     - clean run 5, ``runs/make-signoff.rst``
 
 Reset and initialization
 ------------------------
@@ -543,18 +540,20 @@ inverted.
      - the chains shift, and every clock gate is held open through its test enable
      - the flops capture
    * - ``scan_mode``
-     - every SRAM's chip and write enables are held low, so the tables keep their contents
+     - every SRAM's chip and write enables are held low, so shifting cannot write the tables; raised
+       and lowered with ``scan_en`` low and the pipeline drained, it changes no table or store
      - functional operation
 
 Both pins must be low in functional operation. In shift both are high and both clocks run at 10 ns,
 ``fabric_clk`` included, since chain 35 shifts on it. The block's constraints have no capture mode.
 Functional timing holds both controls low and shift timing holds both high. Capture with
 ``scan_mode`` high and ``scan_en`` low is therefore not timed by the block, nor is the switching of
-``scan_en`` itself. Shifting leaves every flop with pattern data. Assert ``core_rst_n`` and
-``ahb_hresetn`` after scan test, before you send keys or commands.
+``scan_en`` itself. Shifting leaves every flop with pattern data: after shifting, assert
+``core_rst_n`` and ``ahb_hresetn`` before you send keys or commands. The core reset clears every
+table, so load them again.
 
-The shift simulation on the final netlists of the fifth pass passed every chain, 8 of the slice and 36
-of the top (``runs/sortie_pcl_route.rst``).
+The shift simulation on the final netlists of clean run 5 passed every chain, 8 of the slice and 36
+of the top (``runs/make-signoff.rst``).
 
 Open items
 ----------
@@ -568,11 +567,12 @@ Each row stands in ``signoff/pending``.
      - Figure
      - Run
    * - the top's sign-off
-     - SIGNOFF FAIL, 28 passed; failed: slack (hold -5.5 ps at FF in func and shift, 3 endpoints) and electrical (16 pins over the slew limit at SS, the trunk's center buffer input at 334-336 ps at every corner)
+     - SIGNOFF FAIL, 28 passed; failed: slack (hold at FF, next row) and electrical (16 pins over the slew limit at SS, the trunk's center buffer input at 334-336 ps at every corner)
      - clean run 5, ``runs/make-signoff.rst``
    * - hold at FF, limit 0 ps
-     - -5.5 ps (TNS -7.1 ps) on scan inputs of the update engine, in the flow and in flat timing;
-       the flow now repairs hold with a 25 ps margin at the top's global route, not yet built
+     - 3 endpoints on scan inputs of the update engine (TNS -7.1 ps), in the flow and in flat
+       timing; the flow now repairs hold with a 25 ps margin at the top's global route, not yet
+       through a sign-off
      - clean run 5
    * - ``core_clk`` insertion and skew across the block, limits 595 ps and 100 ps
      - flat timing: insertion 631.5 ps and skew 127.3 ps at SS, 454.0 ps and 103.1 ps at FF; a

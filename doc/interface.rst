@@ -20,7 +20,8 @@ Block ports
      - in
      - 1
      -
-     - lookup clock, 943 ps
+     - lookup clock, 943 ps or slower within the limit of the specification's Clock domains
+       section
    * - ``core_rst_n``
      - in
      - 1
@@ -75,7 +76,7 @@ Block ports
      - in
      - 1
      -
-     - AHB-Lite clock (HCLK), 2.5 ns
+     - AHB-Lite clock (HCLK), 2.5 ns or slower within the same limit
    * - ``ahb_hresetn``
      - in
      - 1
@@ -104,10 +105,12 @@ Block ports
        and chain 35 on ``fabric_clk``
 
 ``scan_en`` and ``scan_mode`` must be low in functional operation. While ``scan_mode`` is high, every
-SRAM's chip enable and write enable are held low, so the tables keep their contents through scan test,
-and the results of lookups are undefined. Drain the pipeline before you raise ``scan_mode``, send keys
-only after it falls, and issue no command while it is high, because the register stores (masks, root
-cuts, default action, occupancy map) would still change while the SRAMs do not.
+SRAM's chip enable and write enable are held low, so shifting cannot write the tables, and the
+results of lookups are undefined. Raising ``scan_mode`` with ``scan_en`` low and the pipeline drained,
+and lowering it again, changes no table or store. Send keys only after it falls, and issue no command
+while it is high, because the register stores (masks, root cuts, default action, occupancy map) would
+still change while the SRAMs do not. After shifting, assert both resets; the core reset clears every
+table, so load them again.
 In the RTL ``scan_out`` is tied low; scan insertion connects the chains.
 
 Key format
@@ -262,7 +265,7 @@ taken as 8. The index is ``(base + (cut0 << width1) + cut1) mod 256``.
    * - [56]
      - VNI enable
    * - [62:57]
-     - zero
+     - reserved, ignored
    * - [63]
      - valid
 
@@ -297,7 +300,7 @@ VNI equals the node's VNI.
    * - [14]
      - protocol wildcard
    * - [13:0]
-     - zero
+     - reserved, ignored
 
 A range rule matches when it is valid, the leading ``length`` bits of each address equal those of its
 prefix, each port lies within its range, and the protocol is equal or the wildcard bit is set. A rule
@@ -333,7 +336,7 @@ Registers are 32 bits wide at word addresses of the 12-bit ``ahb_haddr``.
      - RO, bit 2 W1C
      - 0x0000_0000 (bits 1 and 2 follow the core)
      - [0] busy: a command is pending; [1] core down: the core is in reset or initialising;
-       [2] core reset seen, sticky
+       [2] core reset seen, sticky. Bit 2 reads one in every read in which bit 1 does.
    * - 0x008
      - CMD
      - RW
@@ -390,15 +393,17 @@ wait state and an OKAY response, except in the cases below, which get the two-cy
 
 A write to STATUS clears bit 2 where the written bit 2 is one, and ignores the other bits. A CMD
 write counts as busy from its address phase, so a staging or CMD write right behind it gets ERROR and
-a STATUS read right behind it shows busy. A read right behind a write to the same register returns
-the written value.
+a STATUS read right behind it shows busy. A read right behind an accepted write to CMD or a staging
+register returns the written value, with undefined bits zero. A STATUS read right behind a STATUS
+write already shows its effect on bit 2.
 
 Commands
 ~~~~~~~~
 
 A write to CMD sets STATUS.busy on the next edge. When the command has taken effect, RESULT is
 updated and busy clears. Poll STATUS until busy is low before you read RESULT or HITS or write the
-staging registers again. Each command that writes a table entry takes exactly one update slot, and
+staging registers again. RESULT, HITS_LO and HITS_HI change only at the edge at which busy clears,
+and at a fabric reset. Each command that writes a table entry takes exactly one update slot, and
 HIT_READ_CLEAR takes two adjacent slots.
 
 .. list-table::
@@ -456,7 +461,8 @@ INSERT is only for rules that are exact under MASK, which means that a key match
 when it equals KEY under MASK. A mask can only keep or drop a port as a whole, so a rule with a port
 range would land in a subtable with that port disabled and match every port. Write port-range rules
 with LEAF_WRITE, and use LEAF_WRITE for every rewrite of a bucket, including the rewrite that deletes
-a tree rule.
+a tree rule. A range rule has no VNI field, so for a rule with the VNI enable set, choose a leaf that
+keys reach only through nodes whose VNI filter is set to that VNI.
 
 Any other opcode, and a subtable number of ``TUPLE_TABLES`` or more for TUPLE_WRITE, TUPLE_DELETE or
 MASK_WRITE, crosses to the core like any command and completes there with error code 1 and no slot.
@@ -504,8 +510,8 @@ Resets
 
 ``core_rst_n`` is synchronised by two ``core_clk`` flops before it acts, so it must stay low for at
 least three ``core_clk`` cycles, and ``core_clk`` must run during reset because every reset in the
-design is synchronous. Results already registered when the synchronised reset acts, up to two cycles
-after the pin falls, still come out. Keys accepted before then that have not given their result are
+design is synchronous. The synchronised reset acts at the third rising edge of ``core_clk`` that
+samples the pin low. Results registered at the edges before it still come out. Keys accepted before then that have not given their result are
 lost. While the core is in reset ``key_ready`` and ``res_valid`` are low. When the reset ends,
 initialisation writes zeros to every row of every table and the hit bitmap, one row a cycle for 256
 cycles, and the reset itself clears the occupancy map, the subtable masks, the root cuts and the
@@ -513,8 +519,11 @@ default action. With ``core_rst_n`` rising between edges E and E+1, ``key_ready`
 the first key can be accepted at edge E+259.
 
 STATUS.core_down is set while the core is in reset or initialising, as seen through two-flop
-synchronisers in the fabric domain. The core's initialising flag stays set until the last
-initialisation token has written the spine, about ten core cycles after ``key_ready`` rises.
+synchronisers in the fabric domain. The core's initialising flag falls at edge E+268, ten edges after
+``key_ready`` rises, when the last initialisation token has written the spine. With F the first ``fabric_clk`` edge that
+samples the flag low, STATUS.core_down reads zero in a read whose address phase is at F+2 or later,
+and a CMD write is taken from F+2, provided two ``fabric_clk`` edges up to F+1 have sampled
+``core_rst_n`` high.
 STATUS.core_reset_seen is set on every ``fabric_clk`` edge at which the synchronised core-down
 signal is set, so every core reset sets it, however short, since initialisation always follows.
 Writing one to it has no effect while the core is still down, and a fabric reset clears it. A command pending when
@@ -530,7 +539,9 @@ the core or not at all, and its result is lost, so a read-and-clear that the cor
 loses the hits that it read. A command written after the fabric reset is taken at once, and its staging writes may
 start with the first transfer after the reset without changing the earlier command. The core carries
 out the new command only after it has finished the earlier one, so STATUS.busy, RESULT and HITS belong
-to the new command. CMD reads zero after a fabric reset.
+to the new command. CMD reads zero after a fabric reset. After a fabric reset, issue a withdrawn
+command again. For INSERT, issue instead the TUPLE_WRITE or LEAF_WRITE that it would have chosen,
+which follows from the subtable masks and the occupancy that software tracks.
 
 Slice partition
 ---------------

@@ -189,6 +189,9 @@ Clock domains, crossings and resets
      - 2.5 ns, asynchronous to ``core_clk``
      - AHB-Lite slave, register map, staging registers
 
+In functional mode ``core_clk`` may run at 943 ps or slower and ``fabric_clk`` at 2.5 ns or slower, at
+any phase, as long as two ``fabric_clk`` periods exceed 943 ps plus three ``core_clk`` periods.
+
 A command crosses from the fabric domain to the core by a four-phase request and acknowledge, each
 through a two-flop synchronizer. The staged data is held stable by the fabric side and captured by
 the core when it sees the synchronized request. The result returns the same way and is captured by
