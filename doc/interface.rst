@@ -511,8 +511,8 @@ Resets
 ``core_rst_n`` is synchronised by two ``core_clk`` flops before it acts, so it must stay low for at
 least three ``core_clk`` cycles, and ``core_clk`` must run during reset because every reset in the
 design is synchronous. The synchronised reset acts at the third rising edge of ``core_clk`` that
-samples the pin low. Results registered at the edges before it still come out. Keys accepted before then that have not given their result are
-lost. While the core is in reset ``key_ready`` and ``res_valid`` are low. When the reset ends,
+samples the pin low. Results registered at the edges before it still come out. Keys accepted before
+then that have not given their result are lost. While the core is in reset ``key_ready`` and ``res_valid`` are low. When the reset ends,
 initialisation writes zeros to every row of every table and the hit bitmap, one row a cycle for 256
 cycles, and the reset itself clears the occupancy map, the subtable masks, the root cuts and the
 default action. With ``core_rst_n`` rising between edges E and E+1, ``key_ready`` is driven high at edge E+258, so
@@ -520,8 +520,8 @@ the first key can be accepted at edge E+259.
 
 STATUS.core_down is set while the core is in reset or initialising, as seen through two-flop
 synchronisers in the fabric domain. The core's initialising flag falls at edge E+268, ten edges after
-``key_ready`` rises, when the last initialisation token has written the spine. With F the first ``fabric_clk`` edge that
-samples the flag low, STATUS.core_down reads zero in a read whose address phase is at F+2 or later,
+``key_ready`` rises, when the last initialisation token has written the spine. With F the first
+``fabric_clk`` edge that samples the flag low, STATUS.core_down reads zero in a read whose address phase is at F+2 or later,
 and a CMD write is taken from F+2, provided two ``fabric_clk`` edges up to F+1 have sampled
 ``core_rst_n`` high.
 STATUS.core_reset_seen is set on every ``fabric_clk`` edge at which the synchronised core-down
