@@ -178,26 +178,37 @@ for {set round 0} {$round < 2} {incr round} {
   puts [format "worst hold on the routes after round %d: %.1f ps" $round $worst_hold]
   if {$worst_hold >= 20.0} break
 }
-set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "design rule violations on the routes after the hold repair: $violations"
+# The pins over the limits, and those over the slew margin's 256 ps, on the present routes.
+proc design_rule_counts {} {
+  set over [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_max_transition 256 [current_design]
+  set near [sta::max_slew_violation_count]
+  set_max_transition 320 [current_design]
+  return [list $over $near]
+}
 
-# The hold buffers load the nets that they hang on: E14b left 11 pins over the slew limit after its
-# hold repair and E18 10, up to 478 ps, on update engine register outputs that drive a hold buffer.
-# Repair them with the margins and the hold buffers kept, then repair hold once more where the
-# repair took it under 20 ps. (Not yet run: written after E18.)
-if {$violations} {
+# The hold buffers load the nets that they hang on and drive nets of their own, which the hold repair
+# times on placement estimates. So design rules are repaired after the hold repair with the margins,
+# whatever the count over the limits: a net left between the margin and the limit on the global
+# route can pass the limit once detail-routed. Where that repair takes hold under 15 ps, hold is
+# repaired again and design rules after it, up to three rounds, so the stage ends on a design rule
+# repair.
+for {set round 0} {$round < 3} {incr round} {
+  lassign [design_rule_counts] over near
+  puts [format "design rule repair %d: %d pins over the limits, %d over 256 ps of slew" $round $over $near]
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
   route_legalized $report
-  step_done "design rule repair after the hold repair"
+  step_done "design rule repair $round after the hold repair"
   set worst_hold [expr {min([dict get [corner_worst_slacks] ss/hold], [dict get [corner_worst_slacks] ff/hold])}]
-  if {$worst_hold < 20.0} {
-    repair_hold_on_routes 25 $report
-    step_done "hold repair 2, legalized and routed"
-  }
-  puts "design rule violations on the routes at the end: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]"
+  lassign [design_rule_counts] over near
+  puts [format "after it: %d pins over the limits, %d over 256 ps of slew, worst hold %.1f ps" $over $near $worst_hold]
+  if {$worst_hold >= 15.0 || $round == 2} break
+  repair_hold_on_routes 25 $report
+  step_done "hold repair [expr {$round + 2}], legalized and routed"
 }
+puts "design rule violations on the routes at the end: [lindex [design_rule_counts] 0]"
 
 # report
 report_corner_slack
