@@ -427,10 +427,10 @@ report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_cou
 # driver of its net is made one flavour faster (R to L to SL), one change at a time, up to twice; a
 # change stays only if the worst slew over the net's loads falls, the worst hold at either corner
 # stays above the floor (or where it was) and the worst setup at SS at the setup target (or where it
-# was). The target lies under the limit of 320 ps, since the sign-off extracts the slow corner with
-# maximum RC and the fast one with minimum RC and reads more than this stage on the same pins
-# (runs/make-signoff.rst). Only a flavour changes, so every wire stays; a pin that no swap brings
-# under the target is printed, and the sign-off's electrical check judges it.
+# was). The target is 40 ps under the limit of 320 ps, as a margin for the sign-off's own extraction.
+# A flavour changes the driver's own transition only, so a net whose slew comes from its wire, such
+# as a long net with many loads, keeps it. Every wire stays; the pins left over the target are
+# printed, and the sign-off's electrical check judges them.
 set slew_target [expr {[info exists ::env(SLEW_TARGET)] ? $::env(SLEW_TARGET) : 280.0}]
 # the pins over a slew limit of limit_ps at either corner, from the timer's report
 proc slew_violators {limit_ps} {
