@@ -859,3 +859,22 @@ record; the slice's floorplan runs share ``slice-floorplan``.
      -
      -
      -
+   * - ``make-signoff``, run 9, slice (run 8's phase 1 of ccbba23, the same inputs)
+     - slice
+     - SIGNOFF PASS, 29 passed
+     - +8.2
+     - 0
+     - +4.4
+     -
+     -
+     - 1,948.3
+   * - ``make-signoff``, run 9, top (e6079ab)
+     - top
+     - SIGNOFF FAIL, 28 passed: electrical (48 pins over 320 ps at FF, 37 at SS, up to 361.9 ps, on
+       two nets) and record (run 4's wire length); slack, drc, lvs, ir, clocks, levels pass
+     - +12.3
+     - 0
+     - +13.4
+     -
+     - 0 markers
+     - 6,536.4

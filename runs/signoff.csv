@@ -24,7 +24,7 @@ sortie_pcl,bench_latency_cycles,11
 sortie_pcl,bench_mlookups_per_s,1060.4
 sortie_pcl,bench_traffic_end_ns,20382.9
 sortie_pcl,bench_traffic_start_ns,18026.4
-sortie_pcl,cell_area_um2,6018.62
+sortie_pcl,cell_area_um2,6536.45
 sortie_pcl,core_area_um2,157248
 sortie_pcl,die_area_um2,159641
 sortie_pcl,excepted_endpoints,10372
@@ -37,4 +37,4 @@ sortie_pcl,power_mw,249.162
 sortie_pcl,setup_slack_ns,0.005165
 sortie_pcl,synth_cells,23042
 sortie_pcl,timed_endpoints,32652
-sortie_pcl,wire_length_um,754633
+sortie_pcl,wire_length_um,771382
