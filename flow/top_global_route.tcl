@@ -187,6 +187,84 @@ proc design_rule_counts {} {
   return [list $over $near]
 }
 
+# The signal nets that drive more than max_loads loads, each as {net loads}, a load as {x y iterm}.
+# Nets of the clock tree, and nets with a port, are left out, as are nets that reach a clock pin.
+proc nets_over_fanout {max_loads} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    if {[llength [$net getITerms]] <= $max_loads} continue
+    set drivers 0
+    set loads {}
+    set clock 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        incr drivers
+      } elseif {[$iterm isInputSignal]} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          set clock 1
+        }
+        lassign [$iterm getAvgXY] ok x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    if {$drivers == 1 && !$clock && [llength $loads] > $max_loads} {
+      lappend found [list $net $loads]
+    }
+  }
+  return $found
+}
+
+# Split each signal net of more than max_loads loads: its loads fall into groups of at most
+# group_loads within group_span um of half perimeter (spatial_groups in flow/clock.tcl), and each
+# group gets a buffer of its own at its middle, driven by the net's driver, so that every load is one
+# buffer further from it. The global route's incremental mode must be open.
+proc split_large_nets {max_loads group_loads group_span buffer_master} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set nets 0
+  set buffers 0
+  foreach item [nets_over_fanout $max_loads] {
+    lassign $item net loads
+    foreach group [spatial_groups $loads $group_loads $group_span] {
+      set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+      set name "split_[$net getName]_$buffers"
+      set buffer [odb::dbInst_create $block $master $name]
+      set group_net [odb::dbNet_create $block "${name}_net"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $group_net
+      foreach load $group {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr buffers
+    }
+    incr nets
+  }
+  puts "nets of more than $max_loads loads split: $nets, with $buffers buffers"
+}
+
+# Split the nets of more than 32 loads once the hold repair is done, ahead of the design rule repairs
+# below, which then see the new nets. The global route's estimates do not see what the detailed
+# router makes of such a net inside a dense group of cells. On run 9's routed top the inverted core
+# reset into 95 clock gate enable copies (a BUFx24, 56 ps of slew at its output) was laid as 217 um
+# of M2 to M4 with 482 vias inside 36 by 24 um, and its loads read 364 ps of slew at FF on the flow's
+# extraction (limit 320); a BUFx6f into 86 OR3 inputs read 336 ps. On the global route's estimates
+# both stood under 256 ps. Every net of more than 32 loads had at least 79 ps of setup slack at SS
+# there, and one buffer costs some 40 ps. The resizer's own fanout repair (set_max_fanout 32 and
+# repair_design) was tried on run 9's global route database: it hung the loads on chains of BUFx2,
+# up to six deep, and took the worst setup at SS from -100.4 to -382.6 ps on placement estimates
+# (reset into the enable copies).
+global_route -start_incremental
+split_large_nets 32 24 30.0 BUFx6f_ASAP7_75t_R
+route_legalized $report 1
+report_corner_slack
+step_done "nets of many loads split"
+
 # The hold buffers load the nets that they hang on and drive nets of their own, which the hold repair
 # times on placement estimates. So design rules are repaired after the hold repair with the margins,
 # whatever the count over the limits: a net left between the margin and the limit on the global
@@ -209,6 +287,7 @@ for {set round 0} {$round < 3} {incr round} {
   step_done "hold repair [expr {$round + 2}], legalized and routed"
 }
 puts "design rule violations on the routes at the end: [lindex [design_rule_counts] 0]"
+puts "nets over 32 loads at the end: [llength [nets_over_fanout 32]]"
 
 # report
 report_corner_slack
