@@ -878,3 +878,23 @@ record; the slice's floorplan runs share ``slice-floorplan``.
      -
      - 0 markers
      - 6,536.4
+   * - ``make-signoff``, run 10, slice (run 9's build folder, the same inputs)
+     - slice
+     - SIGNOFF PASS, 29 passed
+     - +8.2
+     - 0
+     - +4.4
+     -
+     -
+     - 1,948.3
+   * - ``make-signoff``, run 10, top (848fe0a: nets of more than 32 loads split at global route)
+     - top
+     - SIGNOFF FAIL, 29 passed: electrical only on the six slew pending rows that nothing failed under
+       any more (0 pins over the slew limits at every corner); slack, record, drc, lvs, ir, clocks,
+       levels pass
+     - +10.6
+     - 0
+     - +14.3
+     -
+     - 0 markers
+     - 6,575.6

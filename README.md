@@ -9,18 +9,18 @@ at the SS corner (0.63 V, 100 C) with 45 SRAM macros.
 
 ![Routed top level, M6 and M7: four slices in the quadrants, the spine between them](runs/sortie_pcl_routed.png)
 
-The block is not signed off. The latest run, run 9 (`make signoff` of commit e6079ab in a fresh clone
-that carried clean run 8's phase 1 of ccbba23, whose inputs it shares; `runs/make-signoff.rst`),
-signed the slice off: SIGNOFF PASS, 29 checks (the locked limits and the recorded figures among them).
-The top routed with no marker; its sign-off gave SIGNOFF FAIL, 28 passed: slack passes (setup
-+12.3 ps at SS, hold +13.4 ps at FF), as do drc, lvs, ir, power (250.8 mW), clocks and levels;
-electrical fails on 48 pins over the 320 ps slew limit at FF (37 at SS, 25 at TT, up to 361.9 ps),
-all on two routed nets of many loads, and record failed on run 4's wire length, renewed from run 9
-since. The figures below come from clean run 5 unless a row names another run.
+The block is not signed off. The latest run, run 10 (`make signoff` of commit 848fe0a in a fresh
+clone that carried run 9's build folder, whose inputs up to the top's global route it shares;
+`runs/make-signoff.rst`), signed the slice off: SIGNOFF PASS, 29 checks (the locked limits and the
+recorded figures among them). The top routed with no marker; its sign-off gave SIGNOFF FAIL, 29
+passed: slack passes (setup +10.6 ps at SS, hold +14.3 ps at FF), as do electrical's slew and
+capacitance items at every corner, record, drc, lvs, ir, power (250.8 mW), clocks and levels; the
+only failures were the six slew pending rows that nothing failed under any more, removed since. A
+sign-off of run 10's databases with the present pending rows (run 11) was not finished when this was
+written. The figures below come from clean run 5 unless a row names another run.
 
-Still open, in `signoff/pending`: the top's slew on those two nets, skew across the block (133.2 ps
-at SS in run 9's flat timing, limit 100) and in the slice (92.3 ps, limit 80), one slice port group
-whose view is 2.5 ps optimistic in flat timing, clock wire off its layers at both levels, the
+Still open, in `signoff/pending`: skew across the block (134.5 ps at SS in run 10's flat timing,
+limit 100) and in the slice (92.3 ps, limit 80), clock wire off its layers at both levels, the
 hand-off read-back of a clean run's views, a make signoff of the present commit from an empty build
 folder, and release 1.0.
 
@@ -36,17 +36,17 @@ SRAM is an estimate.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C | 943 ps | slice, sign-off: setup +8.2 ps (SS), hold +4.4 ps (FF), pass; top, sign-off on the slice views: setup +12.3 ps (SS), hold +13.4 ps (FF), pass (run 9); flat across both levels: setup +8.9 ps (SS), hold +4.4 ps (FF), met (run 9) | `runs/make-signoff.rst` |
+| Core clock at SS, 0.63 V, 100 C | 943 ps | slice, sign-off: setup +8.2 ps (SS), hold +4.4 ps (FF), pass; top, sign-off on the slice views: setup +10.6 ps (SS), hold +14.3 ps (FF), pass (run 10); flat across both levels: setup +8.9 ps (SS), hold +4.4 ps (FF), met (run 10) | `runs/make-signoff.rst` |
 | Lookup rate | at least 1,060 M/s | 1,060.4 M/s | `signoff --only bench`, `+test=workload` |
 | Key to result | at most 14 cycles | 11 cycles | same |
 | Cells as placed | about 94,000 | 102,291 standard cells in the routed block (40,543 at the top, 15,437 in each slice), fillers and taps aside; 58,930 at synthesis (23,042 at the top, 8,972 in each slice) | `make cell-mix`, sign-off figures, run 5 |
 | SRAM macros | 45 | 45 | `runs/cell_count.rst` |
 | Slice starting utilization | 50% | 49.9% at the start, 53.6% routed (run 5) | `make cell-mix`, sign-off figures |
 | SLVT share | at most 25% of cells | slice 2.1% routed (320 of 15,437); top 5.1%; block 3.3% (3,365 of 102,291), run 5 | `make cell-mix` |
-| Clock insertion | 350 ps slice, 595 ps block | slice 304.8 ps (SS, clock-tree check with the sign-off's parasitics), pass; block 498.5 ps at SS in flat timing (330.3 at FF), pass (run 9) | `make clock-tree`, `make flat-timing`, runs 5 and 9 |
-| Clock skew | 80 ps slice, 100 ps block | slice 92.3 ps (SS) and 78.3 ps (FF), miss; block 133.2 ps at SS and 102.4 ps at FF in flat timing, miss (run 9) | `make clock-tree`, `make flat-timing`, runs 5 and 9 |
+| Clock insertion | 350 ps slice, 595 ps block | slice 304.8 ps (SS, clock-tree check with the sign-off's parasitics), pass; block 500.2 ps at SS in flat timing (332.1 at FF), pass (run 10) | `make clock-tree`, `make flat-timing`, runs 5 and 10 |
+| Clock skew | 80 ps slice, 100 ps block | slice 92.3 ps (SS) and 78.3 ps (FF), miss; block 134.5 ps at SS and 103.7 ps at FF in flat timing, miss (run 10) | `make clock-tree`, `make flat-timing`, runs 5 and 10 |
 | Static IR drop | 1% slice, 2% top | slice 0.508% on VDD and 0.602% on VSS, fed at the top's via stacks; top 1.472% and 1.456% with the slices' power (249.0 mW in all); 1.980% and 2.058% summed (limit 3%) | sign-off, `make ir-share`, run 4 |
-| Manufacturability counts | all zero | slice: 151 clock shapes off M4 and M5 (96.3 um); top: 1,895 clock shapes off M6 and M7 (1,846.5 um, run 9); reserved M7 tracks and padding clean at both | `make manufacturability`, runs 5 and 9 |
+| Manufacturability counts | all zero | slice: 151 clock shapes off M4 and M5 (96.3 um); top: 1,984 clock shapes off M6 and M7 (1,872.6 um, run 10); reserved M7 tracks and padding clean at both | `make manufacturability`, runs 5 and 10 |
 | Line and branch coverage | at least 90% | 100% and 100% | `signoff --only coverage` |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 96.7% and 90%; top 96.7% and 75% (run 4) | `signoff` (mutants) |
 
