@@ -898,3 +898,13 @@ record; the slice's floorplan runs share ``slice-floorplan``.
      -
      - 0 markers
      - 6,575.6
+   * - ``signoff run`` on run 10's top with 406ed63's pending rows (run 11)
+     - top
+     - SIGNOFF FAIL, 29 passed, electrical PASS; levels failed since the folder held no slice
+       sign-off run (``--only levels`` with run 10's slice sign-off beside it: PASS)
+     - +10.6
+     - 0
+     - +14.3
+     -
+     - 0 markers
+     - 6,575.6

@@ -15,9 +15,11 @@ clone that carried run 9's build folder, whose inputs up to the top's global rou
 recorded figures among them). The top routed with no marker; its sign-off gave SIGNOFF FAIL, 29
 passed: slack passes (setup +10.6 ps at SS, hold +14.3 ps at FF), as do electrical's slew and
 capacitance items at every corner, record, drc, lvs, ir, power (250.8 mW), clocks and levels; the
-only failures were the six slew pending rows that nothing failed under any more, removed since. A
-sign-off of run 10's databases with the present pending rows (run 11) was not finished when this was
-written. The figures below come from clean run 5 unless a row names another run.
+only failures were the six slew pending rows that nothing failed under any more, removed since. Run 11,
+a sign-off of run 10's top databases with the present pending rows, passed every check but levels
+(electrical included), and levels failed there only because its folder held no sign-off run of the
+slice; with run 10's slice sign-off beside it, `--only levels` passed. No single run has yet printed
+SIGNOFF PASS for the top. The figures below come from clean run 5 unless a row names another run.
 
 Still open, in `signoff/pending`: skew across the block (134.5 ps at SS in run 10's flat timing,
 limit 100) and in the slice (92.3 ps, limit 80), clock wire off its layers at both levels, the
